@@ -1,0 +1,347 @@
+Dhaulagiri-DEDUP interface
+==========================
+
+This page gives what you see at the engine's ports and registers, enough
+to verify the engine from its pins. How the engine works inside is in the
+Dhaulagiri-DEDUP specification.
+
+Top ports
+---------
+
+All ports of ``dedup_top``. N runs from 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 840 ps
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, at least 4 ``clk_core`` cycles
+   * - ``clk_rxN``
+     - in
+     - 1
+     -
+     - port N receive clock, 3,199 ps
+   * - ``rst_rxN_n``
+     - in
+     - 1
+     - asynchronous
+     - port N reset, active low, at least 4 ``clk_rxN`` cycles
+   * - ``sN_axis_tvalid``
+     - in
+     - 1
+     - ``clk_rxN``
+     - beat valid
+   * - ``sN_axis_tready``
+     - out
+     - 1
+     - ``clk_rxN``
+     - beat accepted when high with ``tvalid``
+   * - ``sN_axis_tdata``
+     - in
+     - 256
+     - ``clk_rxN``
+     - packet bytes, lane ``k`` in bits ``8k+7:8k``
+   * - ``sN_axis_tkeep``
+     - in
+     - 32
+     - ``clk_rxN``
+     - byte kept, one bit a lane
+   * - ``sN_axis_tlast``
+     - in
+     - 1
+     - ``clk_rxN``
+     - last beat of a packet
+   * - ``sN_axis_tuser``
+     - in
+     - 24
+     - ``clk_rxN``
+     - packet tag, taken from the first beat
+   * - ``m_verdict_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - verdict valid
+   * - ``m_verdict_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - verdict taken when high with ``valid``
+   * - ``m_verdict_data``
+     - out
+     - 32
+     - ``clk_core``
+     - verdict, see below
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 2,500 ps
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB-Lite reset, active low, released synchronously
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21
+     - per chain
+     - scan chains: bit 2N is partition N's ``clk_rx`` chain, bit 2N+1
+       its ``clk_core`` chain, bits 16 to 19 the top's ``clk_core``
+       chains, bit 20 the top's ``hclk`` chain
+
+The AHB-Lite slave has no ``hburst``, ``hprot`` or ``hmastlock``, which
+AHB-Lite lets a slave omit.
+
+Port timing
+~~~~~~~~~~~
+
+Budgets are given against the mean arrival of the port's clock at the
+engine's registers, not against the clock pin. The verdict port's
+receiver must therefore be clocked with the engine's leaf latency of
+about 530 ps at the slow corner; the hand-off notes give the figure for
+each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, max
+     - Output delay, max
+   * - ``sN_axis_tvalid``, ``tdata``, ``tkeep``, ``tlast``, ``tuser``
+     - 1.40 ns
+     -
+   * - ``sN_axis_tready``
+     -
+     - 1.60 ns
+   * - ``m_verdict_ready``
+     - 380 ps
+     -
+   * - ``m_verdict_valid``, ``m_verdict_data``
+     -
+     - 380 ps
+   * - AHB-Lite inputs, ``hresetn`` included
+     - 1.10 ns
+     -
+   * - AHB-Lite outputs
+     -
+     - 1.10 ns
+
+Stream ports
+------------
+
+Each stream port is an AXI4-Stream receiver. A beat transfers on a rising
+``clk_rxN`` edge with ``tvalid`` and ``tready`` both high. The source must
+hold a beat until it transfers and must honour ``tready``. ``tready`` is
+low while the port's rx domain is in reset or a flush is in progress.
+
+Every packet that ends with a transfer of ``tlast`` gets exactly one
+verdict, unless a reset of its port or of the core domain drops it (see
+Resets). The verdict of a packet carries the packet's tag and port.
+
+Verdict port
+------------
+
+The verdict port is a valid/ready source on ``clk_core``. A verdict
+transfers on a rising edge with ``m_verdict_valid`` and
+``m_verdict_ready`` both high. Once valid, the verdict holds until it
+transfers. ``m_verdict_ready`` may stay low for any time; the engine then
+stops granting signatures and, once the port FIFOs are full, lowers
+``tready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``m_verdict_data``
+     - Field
+     - Meaning
+   * - 31
+     - reserved
+     - 0
+   * - 30
+     - reserved
+     - 0
+   * - 29
+     - evict
+     - a keep verdict whose insert overwrote a full row's way
+   * - 28
+     - bypass
+     - the engine was disabled; the verdict is keep, without a lookup
+   * - 27
+     - drop
+     - 1 for a duplicate, 0 to keep the packet
+   * - 26:24
+     - port
+     - the stream port that carried the packet
+   * - 23:0
+     - tag
+     - the packet tag
+
+The drop bit follows the window rule of the specification (section
+Window). For a duplicate of a packet whose lookup came at most
+``(SLICES-2) * SLICE_PERIOD`` core cycles earlier the verdict is drop, and
+for one more than ``(SLICES-1) * SLICE_PERIOD + 2`` cycles later it is
+keep, eviction aside.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+The engine looks up one signature every two core cycles, 595.24 million
+a second at 840 ps. A verdict with no contention leaves at most eight
+core cycles after its signature is landed at the top. From the pins, a
+one-beat packet's verdict follows its ``tlast`` transfer by the rx
+pipeline (about 6 ``clk_rx`` cycles), the FIFO crossing (about 3
+``clk_core`` cycles) and those eight cycles.
+
+Registers
+---------
+
+The registers sit behind the AHB-Lite slave. Every access is a 32-bit
+word access (``hsize`` 2). ``ID`` lives in the ``hclk`` domain and
+answers at once. Every other register lives in the core domain. An
+access to it holds ``hreadyout`` low for a few ``hclk`` cycles (at most
+16) while the bridge crosses to ``clk_core`` and back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4444_5031
+     - engine identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0007
+     - bit 0 ENABLE, bit 1 STRIP_EN, bit 2 MASK_EN; other bits read 0
+   * - 0x008
+     - ``SLICE_PERIOD``
+     - RW
+     - 0x0000_0400
+     - bits 15:0, core cycles a slice; a write below 512 sets 512, one
+       above 2,048 sets 2,048; bits 31:16 read 0
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 INIT_BUSY (the walker's clearing walk after a core reset),
+       bits 7:4 the current slice, bits 11:8 ``SLICES``
+   * - 0x010
+     - ``COUNTER_CLEAR``
+     - WO
+     -
+     - writing 1 to bit 0 clears every counter; reads 0
+   * - 0x020
+     - ``VERDICTS``
+     - RO
+     - 0
+     - verdicts transferred on the verdict port
+   * - 0x024
+     - ``DROPS``
+     - RO
+     - 0
+     - drop verdicts transferred
+   * - 0x028
+     - ``EVICTIONS``
+     - RO
+     - 0
+     - inserts that overwrote a way of a full row
+   * - 0x02C
+     - ``ROLLOVERS``
+     - RO
+     - 0
+     - advances of the current slice
+   * - 0x040 + 4N
+     - ``PACKETS_N``
+     - RO
+     - 0
+     - packets that ended on stream port N (``tlast`` transferred)
+   * - 0x060 + 4N
+     - ``STALLS_N``
+     - RO
+     - 0
+     - ``clk_rxN`` cycles with ``tvalid`` high and ``tready`` low
+
+Counters are 32 bits wide and wrap. A read returns the whole counter as
+it stood in one core cycle. Event counts from the stream ports reach the
+counters about four core cycles after the event. A write to a read-only
+register, and a write or read of an unlisted offset, completes with OKAY
+and no effect; an unlisted offset reads 0. A transfer with ``hsize`` other
+than 2 gets an ERROR response and has no effect.
+
+Configuration (``CTRL`` bits 1 and 2) reaches the stream ports as a
+quasi-static setting: change it only while the ports are idle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - duplicates from two ports landed in one slot
+     - granted in round-robin order; the first is keep, the second drop
+   * - duplicates in consecutive slots
+     - the second is drop; forwarding makes the pipeline match the
+       in-order rule
+   * - a miss that evicts way ``w`` of a row, and the next lookup, in the
+       next slot, of the tag that way held
+     - keep, as in order: the overwritten entry no longer matches
+   * - rollover against lookups in flight
+     - each lookup reads and writes under the slice roles in force at
+       its read; the order of verdicts is unchanged
+   * - counter clear and counter event in one core cycle
+     - the clear wins; the counter reads 0 afterwards
+   * - AHB-Lite write to ``CTRL`` or ``SLICE_PERIOD`` while lookups run
+     - takes effect at a slot boundary; lookups granted before it use
+       the old value
+   * - flush against a pop at the FIFO
+     - the flush wins; an entry granted at the top before the hub sees
+       the flush gets its verdict, every other queued entry is discarded
+   * - an access while the core domain is in reset, or waiting when it
+       asserts
+     - ERROR response; core-domain registers are at their reset values
+       afterwards
+   * - an access in the first cycle after ``hresetn`` is released
+     - served normally
+   * - a packet on a port in the first cycle after its ``rst_rxN_n`` is
+       released
+     - ``tready`` stays low until the flush handshake ends, then the
+       packet is accepted and gets its verdict
+   * - a packet in the first cycle after ``rst_core_n`` is released
+     - accepted once ``tready`` returns; its signature waits at the hub
+       until the clearing walk ends, then gets its verdict
