@@ -207,8 +207,8 @@ stops granting signatures and, once the port FIFOs are full, lowers
 The drop bit follows the window rule of the specification (section
 Window). For a duplicate of a packet whose lookup came at most
 ``(SLICES-2) * SLICE_PERIOD`` core cycles earlier the verdict is drop, and
-for one more than ``(SLICES-1) * SLICE_PERIOD + 2`` cycles later it is
-keep, eviction aside.
+for one more than ``(SLICES-1) * (SLICE_PERIOD+1) + 2`` cycles later
+it is keep, eviction aside.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~

@@ -111,10 +111,14 @@ Hash
 ~~~~
 
 The hashed message is the first ``B`` stripped beats (``32*B`` bytes,
-positions 0 upward), where ``B`` is the number of raw beats of the
-packet, at most 8, followed by two bytes of the stripped length, ``L``
-bits 15 to 8 first. Bytes of the packet after position 255 of the
-stripped stream are counted in ``L`` but not hashed.
+positions 0 upward), followed by two bytes of the stripped length, ``L``
+bits 15 to 8 first. ``B`` counts the stripped beats up to the last kept
+byte and is at most 8: with ``E`` one past the highest raw position whose
+``tkeep`` bit is set, ``B = min(8, ceil((E - s) / 32))``, or 0 where
+``E - s`` is not positive. For a packed stream ``E - s`` equals ``L``,
+so a tagged and an untagged copy hash alike even where the tags take
+the raw frame into another beat. Bytes after stripped position 255 are
+counted in ``L`` but not hashed.
 
 Two CRCs run over the message, both in the common reflected form (bytes
 fed least significant bit first, register preset to all ones, result
@@ -201,7 +205,8 @@ Window length
 A duplicate is dropped if its lookup comes at most ``(SLICES-2) *
 SLICE_PERIOD`` core cycles after the first copy's lookup, unless the
 first copy's entry was evicted. A duplicate that comes more than
-``(SLICES-1) * SLICE_PERIOD + 2`` cycles after it is kept. Between the
+``(SLICES-1) * (SLICE_PERIOD+1) + 2`` cycles after it is kept, the one
+cycle a period allowing for the wait for a slot boundary. Between the
 two, the verdict depends on where the first copy fell in its slice.
 
 .. list-table::

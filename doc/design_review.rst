@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases
+through it. Each row gives the failing case, the fix that the
+specification now carries, and the test or run that covers it. A row
+whose test or run does not exist yet, or has not passed, says so in the
+last column and stays open.
+
+Testbench runs are named by their plusarg (``test=duplicates``). RTL
+assertions run in every testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - Gates that follow only ``core_wake`` and reset close with work
+       pending: eight single packets into an idle engine freeze the last
+       ports' signatures in the pipeline, and a verdict held by ready low
+       is taken again on every edge once ready rises.
+     - high
+     - Each gate stays on while any work or handshake of its region is
+       pending, each term set one edge early (specification, Clock trunk
+       and gates).
+     - ``test=duplicates`` (eight simultaneous packets, each verdict
+       once), ``test=backpressure`` (ready low for 1,000 cycles, one
+       transfer), ``test=rst_core`` (a packet loaded during the init
+       walk).
+   * - DR-2
+     - Ungated flops on the early root exchange data with leaves 350 to
+       450 ps later, and the leaf-to-enable path has only about 180 ps.
+     - high
+     - Only the gates are early; every ungated flop hangs on a branch
+       balanced into the leaf window.
+     - Open: clock-tree run with the insertion and skew script listing
+       every ungated flop, and gating checks in mode func at SS and FF.
+   * - DR-3
+     - A leaf window of 470 to 570 ps breaks the 590 ps insertion and
+       100 ps skew limits once derates apply.
+     - high
+     - Nominal window 505 to 560 ps (specification, Clock trunk and
+       gates).
+     - Open: the clock script at SS with derates, across levels.
+   * - DR-4
+     - Partition register to arbiter across 170 um plus an 8-way grant
+       and select does not fit one cycle.
+     - high
+     - Landing registers at the hub; arbitration from the landed copies;
+       a landed entry is cleared when granted.
+     - Assertion in the landing arbiter that no entry is granted twice
+       (every run); placed timing of the landing paths in runs/.
+   * - DR-5
+     - A reset of one FIFO side alone leaves the other side with stale
+       pointers and replays old signatures.
+     - high
+     - Flush request and acknowledge as synchronized levels; ``tready``
+       and ``sig_valid`` low until the handshake ends.
+     - ``test=rst_rx``, ``test=rst_core``: each reset alone in
+       mid-traffic, with entries queued and with the port idle, and a
+       packet in the first cycle after each reset ends.
+   * - DR-6
+     - A synchronized ``hresetn`` loses the first write after release,
+       and an access crossed to the core when it resets waits forever.
+     - high
+     - ``hresetn`` used directly as a synchronous reset; a waiting access
+       ends in ERROR when the core reset asserts.
+     - ``test=hreset``.
+   * - DR-7
+     - ``tready`` reserves room for one packet while up to five are in
+       the rx pipeline, so one-beat packets overflow the FIFO.
+     - high
+     - ``tready`` high only while free entries exceed the signatures in
+       flight plus one.
+     - FIFO overflow assertion in the partition (every run);
+       ``test=backpressure`` (one-beat packets every cycle with the
+       verdict port held).
+   * - DR-8
+     - Latency counted from the arbiter's output was 10 or 11 cycles from
+       the signature's arrival.
+     - medium
+     - Entry defined at the landing register; idle pipeline starts a slot
+       on either edge; verdict bypasses the empty FIFO.
+     - Latency assertion in the lookup pipeline (every run).
+   * - DR-9
+     - A miss into a full row of the current slice had no rule.
+     - medium
+     - Overwrite the way that ``T[1:0]`` selects and count it; the period
+       is bounded to 512 to 2,048 cycles.
+     - ``test=rows`` (fifth miss into a row, the forwarded case);
+       ``test=registers`` (``EVICTIONS``).
+   * - DR-10
+     - The hit OR into a north-row bank's write enable has no margin.
+     - medium
+     - North row flipped about X; the path registered at S5 and built in
+       LVT.
+     - Open: placed timing of the hit-OR paths at SS, in runs/.
+   * - DR-11
+     - Stalling the receive copy is normal operation, and ``tready`` had
+       no output budget.
+     - medium
+     - The source honours ``tready``; budget 1.60 ns; ``STALLS_N``
+       counts stalls.
+     - SDC output delay on ``sN_axis_tready``; ``test=workload`` prints
+       the stall counts and ``lookup_mpps``.
+   * - DR-12
+     - The core side's flush request opens the ``clk_rx`` gate straight
+       from ``clk_core`` and can cut a clock pulse.
+     - high
+     - The request is synchronized on an ungated ``clk_rx`` branch ahead
+       of the gate, and the gate is enabled only from ``clk_rx`` signals.
+     - Open: crossings check on the partition's netlist; ``test=rst_core``
+       exercises the path.
+   * - DR-13
+     - An rx reset clears the write pointer before the flush request
+       arrives, so the core side replays an old entry.
+     - high
+     - The requesting side keeps its pointer until the acknowledge
+       arrives; the other side presents nothing from the request on.
+     - ``test=rst_rx`` (reset with the FIFO just emptied).
+   * - DR-14
+     - A landed signature survives a flush, and the next signature is
+       retired without a verdict.
+     - high
+     - The flush clears the port's landing register, a ``sig_ready``
+       during a flush is ignored, and the acknowledge waits for both.
+     - ``test=rst_rx`` (reset with a signature landed during the init
+       walk and with the verdict port held).
+   * - DR-15
+     - A signature whose folded tag is zero matches every empty way.
+     - medium
+     - A zero fold is replaced by 1 before compare and write.
+     - ``test=frames`` (a frame whose fold is zero, found by the model).
+   * - DR-16
+     - Verdict outputs cannot meet 380 ps when counted from the
+       ``clk_core`` pin.
+     - medium
+     - Port budgets count from the mean leaf arrival, and the leaf
+       latency is handed to the integrator (interface, Port timing).
+     - SDC ``at_mean_arrival`` on the verdict port; sign-off timing.
+   * - DR-17
+     - A tag evicted by the previous slot's write still counts as a hit.
+     - medium
+     - The way that the forwarded write overwrote is ignored in the next
+       compare; lookups behave as if in order.
+     - ``test=rows`` (the evicting and the evicted signature in
+       consecutive slots).
+
+The review also found sound: the slot schedule and one-entry forwarding,
+a rollover with signatures in flight, the walker against the minimum
+period, the VLAN strip and mask offsets, the ``clk_rx`` gate opened by
+raw ``tvalid``, gates forced on in scan shift, area and pin counts,
+``clk_rx`` insertion, the SRAM read and address stages, port budgets,
+idle power and the IR split.
