@@ -1,0 +1,56 @@
+# Dhaulagiri-DEDUP top level
+
+export DESIGN_NAME     = dedup_top
+export DESIGN_NICKNAME = dedup_top
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Netlist, constraints and partition views
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(TOP_SDC)
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PORT_VIEW_LEF)
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PORT_VIEW_LIB)
+export ADDITIONAL_GDS      = $(PORT_VIEW_GDS)
+
+# Libraries and corners
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PORT_VIEW_LIB_FAST)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/rc.tcl
+
+# Floorplan blocks, found by master and instance name
+export TOP_PORT_MASTER  = dedup_port
+export TOP_PORT_PATTERN = u_port(\d+)
+export TOP_BANK_MASTER  = fakeram_256x128
+export TOP_BANK_PATTERN = g_slice\W*(\d+)\W.*u_bank_([ab])
+export TOP_HUB_PATTERN  = ^u_(hub|landing|arbiter)\W
+export TOP_EAST_PATTERN = ^u_(regs|output)\W
+
+# Floorplan sizes in um
+export TOP_PARTITION_CHANNEL = 12
+export TOP_SLICE_CHANNEL     = 14
+export TOP_MIDDLE_CHANNEL    = 32
+export TOP_SPINE_GAP         = 12
+export TOP_EAST_END          = 24
+export TOP_HUB_WIDTH         = 48
+export TOP_CORE_MARGIN       = 2
+
+# Floorplan steps
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The stream ports run straight into the partitions across a margin without
+# rows, so port buffers would land far away and double back.
+export DONT_BUFFER_PORTS     = 1
+export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl

@@ -1,0 +1,81 @@
+# Top-level floorplan and placement
+
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+TOP_BUILD    ?= build/flow-top
+THREADS      ?= 4
+
+# Inputs from synthesis and the partition flow
+TOP_NETLIST        ?= build/flow/dedup_top/synth/dedup_top.v
+TOP_SDC            ?= constraints/dedup_top.sdc
+PORT_VIEW_LEF      ?= build/flow/dedup_port/dedup_port.lef
+PORT_VIEW_LIB      ?= build/flow/dedup_port/dedup_port_slow.lib
+PORT_VIEW_LIB_FAST ?= build/flow/dedup_port/dedup_port_fast.lib
+PORT_VIEW_GDS      ?=
+
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/dedup_top/base
+TOP_IMAGE   ?= doc/img/dedup_top_floorplan.png
+
+# Run stages of the stock flow without its own date checks
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TOP_FLOW_DIR)/config.mk) \
+	WORK_HOME=$(abspath $(TOP_BUILD)) \
+	NUM_CORES=$(THREADS) \
+	TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
+	TOP_SDC=$(abspath $(TOP_SDC)) \
+	PORT_VIEW_LEF=$(abspath $(PORT_VIEW_LEF)) \
+	PORT_VIEW_LIB=$(abspath $(PORT_VIEW_LIB)) \
+	PORT_VIEW_LIB_FAST=$(abspath $(PORT_VIEW_LIB_FAST)) \
+	PORT_VIEW_GDS=$(if $(PORT_VIEW_GDS),$(abspath $(PORT_VIEW_GDS)))
+
+# Rewrite a stage's checksum file only when its inputs' content changes
+define top-checksum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Show the tail of a failed stage's log
+top-log-tail = || { tail -n 40 $(1); false; }
+
+.PHONY: floorplan-top place-top image-top top-always
+top-always:
+
+# Floorplan: netlist into the database, die, blocks, taps and grid
+$(TOP_BUILD)/floorplan.sha256: $(TOP_NETLIST) $(PORT_VIEW_LEF) $(PORT_VIEW_LIB) $(PORT_VIEW_LIB_FAST) top-always
+	$(call top-checksum,$(TOP_NETLIST) $(TOP_SDC) $(PORT_VIEW_LEF) $(PORT_VIEW_LIB) $(PORT_VIEW_LIB_FAST) \
+	  $(addprefix $(TOP_FLOW_DIR)/,config.mk floorplan.tcl tapcell.tcl pdn.tcl rc.tcl))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha256
+	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE must name the place-and-route tool, as tools/tools.mk does))
+	@echo "floorplan-top: die, partitions, banks, taps and grid"
+	@mkdir -p $(TOP_RESULTS)
+	@cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	@cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@$(TOP_FLOW) do-1_synth do-floorplan > $(TOP_BUILD)/floorplan.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/floorplan.log)
+	@grep -h "^floorplan: " $(TOP_BUILD)/floorplan.log | awk '!seen[$$0]++' | sed 's/^floorplan: /floorplan-top: /'
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+
+# Placement: pins, global and detailed placement, checks
+$(TOP_BUILD)/place.sha256: $(TOP_RESULTS)/2_floorplan.odb top-always
+	$(call top-checksum,$(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_FLOW_DIR)/,config.mk pins.tcl place.tcl))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha256
+	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE must name the place-and-route tool, as tools/tools.mk does))
+	@echo "place-top: pins, global and detailed placement, checks"
+	@$(TOP_FLOW) do-place > $(TOP_BUILD)/place.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/place.log)
+	@grep -h "^pins: \|^place: " $(TOP_BUILD)/place.log | sed 's/^[a-z]*: /place-top: /'
+
+place-top: $(TOP_RESULTS)/3_place.odb
+
+# Picture of the placed top, drawn from its DEF
+$(TOP_IMAGE): $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/image.tcl
+	@echo "image-top: $@"
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen \
+	TOP_IMAGE_DEF=$(TOP_RESULTS)/3_place.def \
+	TOP_IMAGE_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) $(PORT_VIEW_LEF)" \
+	TOP_IMAGE=$@ \
+	openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW_DIR)/image.tcl > $(TOP_BUILD)/image.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/image.log)
+
+image-top: $(TOP_IMAGE)
