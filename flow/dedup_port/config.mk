@@ -1,0 +1,49 @@
+# Port partition layout settings
+
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/dedup_port
+
+# Design
+# The root Makefile gives PROJECT_ROOT and LEVEL_BUILD, the level's build folder.
+export DESIGN_NAME = dedup_port
+export DESIGN_NICKNAME = dedup_port
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/dedup_port.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dedup_port.sdc
+export PARTITION_SDC = $(SDC_FILE)
+
+# Libraries
+# RVT comes first, so that it gives the flops, taps and clock buffers.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Cells kept out of repair
+# The platform sets this list after this file, so it is held with override. DFFHQx4 and DFFLQx4 have no
+# scan twin, and flops, latches and clock gates stay RVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
+  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_L DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_L DLL*_ASAP7_75t_SL
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+# Chains are stitched by location once the cells have places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# Port budgets follow the built tree, so the SDC is read again before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,4 @@
+# Placed design as DEF
+
+read_db $::env(PLACED_ODB)
+write_def $::env(PLACED_DEF)
