@@ -104,7 +104,7 @@ assertions run in every testbench run.
      - Stalling the receive copy is normal operation, and ``tready`` had
        no output budget.
      - medium
-     - The source honours ``tready``; budget 1.60 ns; ``STALLS_N``
+     - The source honours ``tready``; budget 1.40 ns; ``STALLS_N``
        counts stalls.
      - SDC output delay on ``sN_axis_tready``; ``test=workload`` prints
        the stall counts and ``lookup_mpps``.

@@ -140,7 +140,7 @@ each corner.
      -
    * - ``sN_axis_tready``
      -
-     - 1.60 ns
+     - 1.40 ns
    * - ``m_verdict_ready``
      - 380 ps
      -

@@ -1,0 +1,46 @@
+include = "signoff/dedup_top.limits.toml"
+design = "designs/dedup_top.json"
+
+[files]
+synth = "build/flow/dedup_top/synth/dedup_top.v"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "dedup_port"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dedup_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and chains are added after the floorplan"
+
+[[timing.port]]
+name = ["s*_axis_tready", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
