@@ -112,13 +112,13 @@ Hash
 
 The hashed message is the first ``B`` stripped beats (``32*B`` bytes,
 positions 0 upward), followed by two bytes of the stripped length, ``L``
-bits 15 to 8 first. ``B`` counts the stripped beats up to the last kept
-byte and is at most 8: with ``E`` one past the highest raw position whose
-``tkeep`` bit is set, ``B = min(8, ceil((E - s) / 32))``, or 0 where
-``E - s`` is not positive. For a packed stream ``E - s`` equals ``L``,
-so a tagged and an untagged copy hash alike even where the tags take
-the raw frame into another beat. Bytes after stripped position 255 are
-counted in ``L`` but not hashed.
+bits 15 to 8 first. ``B`` is the number of raw beats, at most 8, less
+one where the packet has at most 8 beats and its last beat keeps no byte
+in lane ``s`` or above (for a last beat with no kept byte this always
+holds). For a packed stream ``B`` is ``min(8, ceil(L / 32))``, so a
+tagged and an untagged copy hash alike even where the tags take the raw
+frame into another beat. Bytes after stripped position 255 are counted
+in ``L`` but not hashed.
 
 Two CRCs run over the message, both in the common reflected form (bytes
 fed least significant bit first, register preset to all ones, result

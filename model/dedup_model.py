@@ -67,16 +67,14 @@ def pack_beats(frame):
 def raw_stream(beats):
     raw = bytearray()
     kept = 0
-    end = 0
     for data, keep in beats:
         for lane in range(BEAT_BYTES):
             if keep >> lane & 1:
                 raw.append(data[lane] if lane < len(data) else 0)
                 kept += 1
-                end = len(raw)
             else:
                 raw.append(0)
-    return bytes(raw), kept, end
+    return bytes(raw), kept
 
 
 def _field(stream, position):
@@ -93,15 +91,18 @@ def strip_count(raw):
 
 
 def hash_message(beats, strip_en=True, mask_en=True):
-    raw, kept, end = raw_stream(beats)
+    raw, kept = raw_stream(beats)
 
     # Remove up to two VLAN tags
     count = strip_count(raw) if strip_en else 0
     stripped = raw[:12] + raw[12 + count:]
 
-    # Take the stripped beats up to the last kept byte, at most eight
-    stripped_end = max(end - count, 0)
-    size = BEAT_BYTES * min(-(-stripped_end // BEAT_BYTES), HASHED_BEATS)
+    # Take the raw beat count, less the last beat where the strip empties it
+    beat_count = min(len(beats), HASHED_BEATS)
+    last_keep = beats[-1][1]
+    if len(beats) <= HASHED_BEATS and last_keep >> count == 0:
+        beat_count -= 1
+    size = BEAT_BYTES * beat_count
     body = bytearray(stripped[:size].ljust(size, b"\0"))
 
     # Zero the fields that differ between tap points
