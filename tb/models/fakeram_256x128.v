@@ -1,0 +1,27 @@
+// Simulation model of fakeram_256x128
+
+module fakeram_256x128 (
+  input          clk,
+  input          ce_in,
+  input          we_in,
+  input  [7:0]   addr_in,
+  input  [127:0] wd_in,
+  output [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+  reg [127:0] rd_q;
+
+  // Read the old row, then write it
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_q <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+  assign rd_out = rd_q;
+
+endmodule
