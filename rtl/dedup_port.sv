@@ -50,6 +50,7 @@ module dedup_port (
   logic         in_valid;
   logic [255:0] in_data;
   logic [5:0]   in_count;
+  logic [2:0]   in_upper;
   logic [3:0]   in_index;
   logic         in_last;
   logic [23:0]  in_tag;
@@ -63,6 +64,8 @@ module dedup_port (
   logic         beat_spill;
   logic [1:0]   beat_vlan;
   logic [5:0]   beat_count;
+  logic [2:0]   beat_upper;
+  logic         done_drop;
   logic [23:0]  beat_tag;
   logic [255:0] beat_data;
   logic         done_valid;
@@ -121,6 +124,7 @@ module dedup_port (
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_count      (in_count),
+    .in_upper      (in_upper),
     .in_index      (in_index),
     .in_last       (in_last),
     .in_tag        (in_tag),
@@ -149,6 +153,7 @@ module dedup_port (
     .in_index    (in_index),
     .in_last     (in_last),
     .in_count    (in_count),
+    .in_upper    (in_upper),
     .in_tag      (in_tag),
     .strip_data  (strip_data),
     .strip_vlan  (strip_vlan),
@@ -160,6 +165,7 @@ module dedup_port (
     .beat_spill  (beat_spill),
     .beat_vlan   (beat_vlan),
     .beat_count  (beat_count),
+    .beat_upper  (beat_upper),
     .beat_tag    (beat_tag),
     .beat_data   (beat_data)
   );
@@ -174,11 +180,14 @@ module dedup_port (
     .beat_last   (beat_last),
     .beat_spill  (beat_spill),
     .beat_vlan   (beat_vlan),
+    .beat_hash   (beat_hash),
     .beat_count  (beat_count),
+    .beat_upper  (beat_upper),
     .beat_tag    (beat_tag),
     .beat_head   (beat_data[63:0]),
     .done_valid  (done_valid),
     .done_vlan   (done_vlan),
+    .done_drop   (done_drop),
     .done_spill  (done_spill),
     .done_tag    (done_tag),
     .length      (length)
@@ -195,6 +204,7 @@ module dedup_port (
     .beat_vlan  (beat_vlan),
     .beat_data  (beat_data),
     .done_vlan  (done_vlan),
+    .done_drop  (done_drop),
     .done_spill (done_spill),
     .length     (length),
     .crc        (crc_a)
@@ -211,6 +221,7 @@ module dedup_port (
     .beat_vlan  (beat_vlan),
     .beat_data  (beat_data),
     .done_vlan  (done_vlan),
+    .done_drop  (done_drop),
     .done_spill (done_spill),
     .length     (length),
     .crc        (crc_b)

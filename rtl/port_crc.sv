@@ -11,6 +11,7 @@ module port_crc #(
   input  logic [1:0]   beat_vlan,
   input  logic [255:0] beat_data,
   input  logic [1:0]   done_vlan,
+  input  logic         done_drop,
   input  logic [63:0]  done_spill,
   input  logic [15:0]  length,
   output logic [31:0]  crc
@@ -112,13 +113,39 @@ module port_crc #(
     .next_state (tail_two)
   );
 
-  // Invert the result
+  // Drop a last beat that the strip left empty. Its stripped bytes are
+  // all zero, so unwinding them takes the register back to the beat before.
+  logic [31:0] dropped_state;
+  logic [31:0] tail_dropped;
+
   always_comb begin
     case (done_vlan)
-      2'd1:    crc = ~tail_one;
-      2'd2:    crc = ~tail_two;
-      default: crc = ~tail_none;
+      2'd1:    dropped_state = unwind(done_q, 224);
+      2'd2:    dropped_state = unwind(done_q, 192);
+      default: dropped_state = unwind(done_q, 256);
     endcase
+  end
+
+  port_crc_fold #(
+    .POLY  (POLY),
+    .WIDTH (16)
+  ) u_tail_dropped (
+    .state      (dropped_state),
+    .data       (length_bytes),
+    .next_state (tail_dropped)
+  );
+
+  // Invert the result
+  always_comb begin
+    if (done_drop) begin
+      crc = ~tail_dropped;
+    end else begin
+      case (done_vlan)
+        2'd1:    crc = ~tail_one;
+        2'd2:    crc = ~tail_two;
+        default: crc = ~tail_none;
+      endcase
+    end
   end
 
 endmodule

@@ -13,6 +13,7 @@ module port_input (
   output logic         in_valid,
   output logic [255:0] in_data,
   output logic [5:0]   in_count,
+  output logic [2:0]   in_upper,
   output logic [3:0]   in_index,
   output logic         in_last,
   output logic [23:0]  in_tag,
@@ -91,6 +92,7 @@ module port_input (
     if (transfer) begin
       in_data  <= kept_data;
       in_count <= kept_count;
+      in_upper <= {|s_axis_tkeep[31:8], |s_axis_tkeep[31:4], |s_axis_tkeep};
       in_index <= index_q;
       in_last  <= s_axis_tlast;
     end

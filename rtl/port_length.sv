@@ -9,11 +9,14 @@ module port_length (
   input  logic        beat_last,
   input  logic        beat_spill,
   input  logic [1:0]  beat_vlan,
+  input  logic        beat_hash,
   input  logic [5:0]  beat_count,
+  input  logic [2:0]  beat_upper,
   input  logic [23:0] beat_tag,
   input  logic [63:0] beat_head,
   output logic        done_valid,
   output logic [1:0]  done_vlan,
+  output logic        done_drop,
   output logic [63:0] done_spill,
   output logic [23:0] done_tag,
   output logic [15:0] length
@@ -66,6 +69,7 @@ module port_length (
       done_spill <= spill_next;
       done_vlan  <= beat_vlan;
       done_tag   <= beat_tag;
+      done_drop  <= beat_hash && !beat_upper[beat_vlan];
     end
   end
 

@@ -9,6 +9,7 @@ module port_mask (
   input  logic [3:0]   in_index,
   input  logic         in_last,
   input  logic [5:0]   in_count,
+  input  logic [2:0]   in_upper,
   input  logic [23:0]  in_tag,
   input  logic [255:0] strip_data,
   input  logic [1:0]   strip_vlan,
@@ -20,6 +21,7 @@ module port_mask (
   output logic         beat_spill,
   output logic [1:0]   beat_vlan,
   output logic [5:0]   beat_count,
+  output logic [2:0]   beat_upper,
   output logic [23:0]  beat_tag,
   output logic [255:0] beat_data
 );
@@ -110,6 +112,7 @@ module port_mask (
       beat_spill <= in_index == 4'd8;
       beat_vlan  <= strip_vlan;
       beat_count <= in_count;
+      beat_upper <= in_upper;
       beat_tag   <= in_tag;
       beat_data  <= masked_data;
     end
