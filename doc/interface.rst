@@ -295,7 +295,9 @@ access to it holds ``hreadyout`` low for a few ``hclk`` cycles (at most
      - 0
      - ``clk_rxN`` cycles with ``tvalid`` high and ``tready`` low
 
-Counters are 32 bits wide and wrap. A read returns the whole counter as
+Counters are 32 bits wide and wrap. An rx reset of port N returns the
+port's event lines to their reset level, so ``PACKETS_N`` and
+``STALLS_N`` can count one event too many at each such reset. A read returns the whole counter as
 it stood in one core cycle. Event counts from the stream ports reach the
 counters about four core cycles after the event. A write to a read-only
 register, and a write or read of an unlisted offset, completes with OKAY

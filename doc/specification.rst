@@ -429,7 +429,10 @@ The core and rx domains each have an active-low reset, asserted
 asynchronously and released through a ``reset_sync`` in every region that
 uses it. Logic uses the synchronizer's output as a synchronous reset,
 because no ASAP7 scan flop has an asynchronous reset. Each reset must be
-held for at least 4 cycles of its clock.
+held for at least 4 cycles of its clock, and ``hresetn`` also for at
+least 4 ``clk_core`` cycles, so that the core half of the register bridge
+sees it. A core reset flushes every FIFO through its port's rx side, so
+every ``clk_rxN`` must run while it completes.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +443,8 @@ held for at least 4 cycles of its clock.
      - Partition N drops the packet in progress and flushes its FIFO, so
        its queued signatures get no verdict. A signature already granted
        at the top still gets its verdict. The rest of the engine goes on.
+       The source is expected to be reset with the port, so the first beat
+       after the flush starts a new packet.
    * - ``rst_core_n``
      - The lookup, the verdict output, every partition's core side, the
        configuration and the counters reset, and every FIFO is flushed.
