@@ -33,7 +33,9 @@ The engine is built in ASAP7 at a 1.19 GHz core clock. It has two levels:
        walker, slice timer, verdict output, AHB-Lite slave, register
        bridge, configuration and counters
 
-``SLICES`` is a parameter of ``dedup_top`` (8, accepted range 6 to 10).
+``SLICES`` is a parameter of ``dedup_top``, accepted from 6 to 10. It is
+10, the value that brings the engine nearest its planned size of about
+210,000 placed cells (see the run records), so the top holds 20 banks.
 Ports and registers are listed in the Dhaulagiri-DEDUP interface
 specification.
 
@@ -213,20 +215,20 @@ two, the verdict depends on where the first copy fell in its slice.
    :header-rows: 1
 
    * - ``SLICE_PERIOD`` (cycles)
-     - Guaranteed window at 8 slices
-     - Longest window at 8 slices
+     - Guaranteed window at 10 slices
+     - Longest window at 10 slices
      - Evicted inserts at full load
    * - 512 (minimum)
-     - 2.58 us
-     - 3.01 us
-     - under 0.01%
+     - 3.44 us
+     - 3.88 us
+     - 0.04%
    * - 1,024 (default)
-     - 5.16 us
-     - 6.02 us
+     - 6.88 us
+     - 7.75 us
      - 0.4%
    * - 2,048 (maximum)
-     - 10.3 us
-     - 12.0 us
+     - 13.8 us
+     - 15.5 us
      - 3.7%
 
 At full load every second core cycle brings a signature, so one slice
@@ -366,8 +368,8 @@ Clock trunk and gates
 ``clk_core`` enters at the middle of the west edge and runs east along
 the spine's middle channel, on M6 at double width and spacing, to the
 clock hub at the spine's centre. The hub holds eleven regional gates
-side by side: ring half north (slices 0 to 3), ring half south (slices 4
-to 7), lookup, and the core side of ``port0`` to ``port7``. Only the
+side by side: ring half north (the first ``(SLICES+1)/2`` slices), ring
+half south (the rest), lookup, and the core side of ``port0`` to ``port7``. Only the
 gates are early. Every flop that needs an ungated clock (the gates'
 enable flops, the ``core_wake`` and flush synchronizers, the landing
 registers, the slice timer, the walker's control and the register block)
@@ -508,7 +510,8 @@ edge. Each partition's AXI4-Stream pins face the die edge, and its
 pins face the spine.
 
 The spine has two rows of slices: the north row is ring half north
-(slices 0 to 3), the south row ring half south (slices 4 to 7). A slice
+(slices 0 to 4 at 10 slices), the south row ring half south (slices 5
+to 9). A slice
 is bank A mirrored about Y, a 14 um slice channel, and bank B, so both
 banks' pins face the slice's own logic. The north row is also flipped
 about X to bring the banks' clock, enable and address pins next to the

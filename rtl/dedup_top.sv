@@ -1,7 +1,7 @@
 // Deduplication engine top
 
 module dedup_top #(
-  parameter int SLICES = 8
+  parameter int SLICES = 10
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
