@@ -154,7 +154,8 @@
     }
   ],
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dedup_port"
   ],
   "bench": {
     "top": "dedup_tb",

@@ -67,7 +67,7 @@ def top_design():
                         + [clock("hclk", 2.5)])
     design["reset"] = reset("rst_core_n")
     design["more_resets"] = [reset(f"rst_rx{n}_n") for n in range(8)] + [reset("hresetn", True)]
-    design["macros"] = ["fakeram_256x128"]
+    design["macros"] = ["fakeram_256x128", "dedup_port"]
     design["bench"] = {
         "top": "dedup_tb",
         "files": MODELS + BENCH_FILES,
