@@ -115,15 +115,39 @@ module port_crc #(
 
   // Drop a last beat that the strip left empty. Its stripped bytes are
   // all zero, so unwinding them takes the register back to the beat before.
-  logic [31:0] dropped_state;
-  logic [31:0] tail_dropped;
+  // The unwind is linear, so it is built as a fixed XOR matrix: a column of
+  // the matrix is the unwind of one register bit.
+  function automatic logic [1023:0] unwind_columns(input int bits);
+    logic [1023:0] columns;
+    for (int column = 0; column < 32; column++) begin
+      columns[32*column +: 32] = unwind(32'd1 << column, bits);
+    end
+    return columns;
+  endfunction
+
+  localparam logic [1023:0] UNWIND_NONE = unwind_columns(256);
+  localparam logic [1023:0] UNWIND_ONE  = unwind_columns(224);
+  localparam logic [1023:0] UNWIND_TWO  = unwind_columns(192);
+
+  logic [1023:0] unwind_matrix;
+  logic [31:0]   dropped_state;
+  logic [31:0]   tail_dropped;
 
   always_comb begin
     case (done_vlan)
-      2'd1:    dropped_state = unwind(done_q, 224);
-      2'd2:    dropped_state = unwind(done_q, 192);
-      default: dropped_state = unwind(done_q, 256);
+      2'd1:    unwind_matrix = UNWIND_ONE;
+      2'd2:    unwind_matrix = UNWIND_TWO;
+      default: unwind_matrix = UNWIND_NONE;
     endcase
+  end
+
+  always_comb begin
+    dropped_state = '0;
+    for (int column = 0; column < 32; column++) begin
+      if (done_q[column]) begin
+        dropped_state = dropped_state ^ unwind_matrix[32*column +: 32];
+      end
+    end
   end
 
   port_crc_fold #(

@@ -54,6 +54,17 @@ module port_length (
     end
   end
 
+  // Find a kept byte at or above the strip count in the last beat
+  logic upper_kept;
+
+  always_comb begin
+    case (beat_vlan)
+      2'd1:    upper_kept = beat_upper[1];
+      2'd2:    upper_kept = beat_upper[2];
+      default: upper_kept = beat_upper[0];
+    endcase
+  end
+
   // Register the packet end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,7 +80,7 @@ module port_length (
       done_spill <= spill_next;
       done_vlan  <= beat_vlan;
       done_tag   <= beat_tag;
-      done_drop  <= beat_hash && !beat_upper[beat_vlan];
+      done_drop  <= beat_hash && !upper_kept;
     end
   end
 
