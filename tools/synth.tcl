@@ -50,7 +50,10 @@ if {$top eq "dedup_top"} {
   lappend libs $lib_dir/fakeram_256x128.lib
 }
 if {$block_libs ne "none"} {
-  foreach lib $block_libs { if {[file exists $lib]} { lappend libs $lib } }
+  foreach lib $block_libs {
+    if {![file exists $lib]} { error "synth.tcl: block view $lib is missing" }
+    lappend libs $lib
+  }
 }
 
 # Bar cells that the layout or scan cannot take
@@ -73,7 +76,10 @@ if {$top eq "dedup_top"} {
   read_lef -library $lef_dir/fakeram_256x128.lef
 }
 if {$block_lefs ne "none"} {
-  foreach lef $block_lefs { if {[file exists $lef]} { read_lef -library $lef } }
+  foreach lef $block_lefs {
+    if {![file exists $lef]} { error "synth.tcl: block view $lef is missing" }
+    read_lef -library $lef
+  }
 }
 
 # Keep registers as written
