@@ -6,7 +6,7 @@ CHECKS ?= lock,design,bench,mutants
 .PHONY: test test-scripts bench-top bench-port
 
 # Run the continuous-integration set
-test: test-scripts bench-top bench-port ci-flow
+test: test-scripts xcheck bench-top bench-port ci-flow
 
 # Check the model, the generated files and the own scripts
 test-scripts:

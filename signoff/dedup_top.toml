@@ -7,8 +7,11 @@ synth = "build/flow/dedup_top/synth/dedup_top.v"
 [[macro]]
 name = "fakeram_256x128"
 
+# The partition's views come from its placed database until it is routed
 [[macro]]
 name = "dedup_port"
+lef = "build/flow/dedup_port/dedup_port.lef"
+lib = { slow = "build/flow/dedup_port/dedup_port_slow.lib", typical = "build/flow/dedup_port/dedup_port_typical.lib", fast = "build/flow/dedup_port/dedup_port_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -35,8 +35,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
-# Chains are stitched by location once the cells have places.
+# Chains are stitched by location once the cells have places, one chain for each clock.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk_rx:scan_in_rx:scan_out_rx clk_core:scan_in_core:scan_out_core
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -3,14 +3,14 @@
 # Load the slow corner alone, the placed design and its constraints
 foreach library $::env(SLOW_LIBS) { read_liberty $library }
 read_db $::env(PLACED_ODB)
-read_sdc $::env(PARTITION_SDC)
+read_sdc $::env(TIMING_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
 # Sum setup slack by path group
 # Each clock's group holds its register paths; bounded crossings and resets form groups of their own.
 set report [open $::env(REPORT_DIR)/timing_summary.txt w]
-foreach group {clk_core clk_rx {path delay} asynchronous} {
+foreach group $::env(REPORT_GROUPS) {
   with_output_to_variable text [list report_checks -path_group [list $group] -format end \
     -group_path_count 1000000 -endpoint_path_count 1 -digits 1]
   set worst ""
@@ -31,7 +31,8 @@ foreach group {clk_core clk_rx {path delay} asynchronous} {
 close $report
 
 # Write the worst paths of each group and the worst hold paths
-foreach {group file} {clk_core clk_core clk_rx clk_rx {path delay} bounds asynchronous resets} {
+foreach group $::env(REPORT_GROUPS) {
+  set file [string map {{path delay} bounds asynchronous resets} $group]
   report_checks -path_group [list $group] -group_path_count 10 -fields {fanout cap slew} -digits 1 \
     > $::env(REPORT_DIR)/timing_$file.txt
 }

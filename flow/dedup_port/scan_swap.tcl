@@ -10,7 +10,7 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential]} continue
+  if {![$master isSequential] || [$master isBlock]} continue
   if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> edge size vt]} {
     lappend kept "[$inst getName] ([$master getName])"
     continue

@@ -6,6 +6,15 @@ export PLATFORM        = asap7
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
+# Partition views, by default those that the partition flow writes from its placed database
+# A stand-in can be given on make's command line, but a missing view stops the flow here.
+PORT_VIEWS ?= $(abspath $(TOP_FLOW_DIR)/../../build/flow/dedup_port)
+PORT_VIEW_LEF ?= $(PORT_VIEWS)/dedup_port.lef
+PORT_VIEW_LIB ?= $(PORT_VIEWS)/dedup_port_slow.lib
+PORT_VIEW_LIB_FAST ?= $(PORT_VIEWS)/dedup_port_fast.lib
+$(foreach view,$(PORT_VIEW_LEF) $(PORT_VIEW_LIB) $(PORT_VIEW_LIB_FAST),\
+  $(if $(wildcard $(view)),,$(error partition view $(view) is missing; run make views-port first)))
+
 # Netlist, constraints and partition views
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(TOP_SDC)
@@ -54,3 +63,12 @@ export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS     = 1
 export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
+
+# Scan, with the partition's scripts
+# The top's own flops are swapped after the floorplan and stitched by
+# location after global placement: four chains on clk_core, whose gated
+# branches they share, and one on hclk.
+export POST_FLOORPLAN_TCL    = $(TOP_FLOW_DIR)/../dedup_port/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/../dedup_port/scan_stitch.tcl
+export SCAN_CHAINS = clk_core:scan_in[16]:scan_out[16] clk_core:scan_in[17]:scan_out[17] \
+  clk_core:scan_in[18]:scan_out[18] clk_core:scan_in[19]:scan_out[19] hclk:scan_in[20]:scan_out[20]

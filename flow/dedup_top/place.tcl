@@ -2,47 +2,20 @@
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
-set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
 proc to_um {value} { format %.3f [expr {double($value) / $::dbu}] }
 proc area_um2 {box} { expr {double([$box dx]) * [$box dy] / $::dbu / $::dbu} }
 
-# Connect the supplies of cells added by repair
-global_connect
+# Check supplies and blocks with the partition's checks
+source [file dirname [info script]]/../dedup_port/place_checks.tcl
 
-# Check the partitions and banks: fixed, on grid, inside the core, apart
 set faults 0
 set blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend blocks $inst
-  }
-}
-foreach inst $blocks {
-  set box [$inst getBBox]
-  if {![$inst isFixed]} {
-    puts "place: [$inst getName] is not fixed"
-    incr faults
-  }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    puts "place: [$inst getName] is off the manufacturing grid"
-    incr faults
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    puts "place: [$inst getName] leaves the core"
-    incr faults
-  }
-}
-for {set i 0} {$i < [llength $blocks]} {incr i} {
-  set first [[lindex $blocks $i] getBBox]
-  for {set j [expr {$i + 1}]} {$j < [llength $blocks]} {incr j} {
-    set second [[lindex $blocks $j] getBBox]
-    if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
-      puts "place: [[lindex $blocks $i] getName] overlaps [[lindex $blocks $j] getName]"
-      incr faults
-    }
   }
 }
 
@@ -107,11 +80,6 @@ foreach inst [$block getInsts] {
   }
 }
 set channel_area [expr {double($channel_top - $channel_bottom) * [$core dx] / $::dbu / $::dbu}]
-
-# Check the supply nets
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
 
 # Report the outline and utilization
 set core_area [area_um2 $core]

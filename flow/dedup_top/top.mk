@@ -43,7 +43,7 @@ top-always:
 # Floorplan: netlist into the database, die, blocks, taps and grid
 $(TOP_BUILD)/floorplan.sha256: $(TOP_NETLIST) $(PORT_VIEW_LEF) $(PORT_VIEW_LIB) $(PORT_VIEW_LIB_FAST) top-always
 	$(call top-checksum,$(TOP_NETLIST) $(TOP_SDC) $(PORT_VIEW_LEF) $(PORT_VIEW_LIB) $(PORT_VIEW_LIB_FAST) \
-	  $(addprefix $(TOP_FLOW_DIR)/,config.mk floorplan.tcl tapcell.tcl pdn.tcl rc.tcl))
+	  $(addprefix $(TOP_FLOW_DIR)/,config.mk floorplan.tcl tapcell.tcl pdn.tcl rc.tcl ../dedup_port/scan_swap.tcl))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha256
 	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE must name the place-and-route tool, as tools/tools.mk does))
@@ -52,21 +52,36 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha256
 	@cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	@cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	@$(TOP_FLOW) do-1_synth do-floorplan > $(TOP_BUILD)/floorplan.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/floorplan.log)
-	@grep -h "^floorplan: " $(TOP_BUILD)/floorplan.log | awk '!seen[$$0]++' | sed 's/^floorplan: /floorplan-top: /'
+	@grep -h "^floorplan: \|^scan: [0-9]" $(TOP_BUILD)/floorplan.log | awk '!seen[$$0]++' | sed 's/^[a-z]*: /floorplan-top: /'
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement: pins, global and detailed placement, checks
 $(TOP_BUILD)/place.sha256: $(TOP_RESULTS)/2_floorplan.odb top-always
-	$(call top-checksum,$(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_FLOW_DIR)/,config.mk pins.tcl place.tcl))
+	$(call top-checksum,$(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_FLOW_DIR)/,config.mk pins.tcl place.tcl \
+	  ../dedup_port/scan_stitch.tcl ../dedup_port/place_checks.tcl))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha256
 	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE must name the place-and-route tool, as tools/tools.mk does))
 	@echo "place-top: pins, global and detailed placement, checks"
 	@$(TOP_FLOW) do-place > $(TOP_BUILD)/place.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/place.log)
-	@grep -h "^pins: \|^place: " $(TOP_BUILD)/place.log | sed 's/^[a-z]*: /place-top: /'
+	@grep -h "^pins: \|^place: \|^scan: chain\|^checks: " $(TOP_BUILD)/place.log | sed 's/^[a-z]*: /place-top: /'
 
-place-top: $(TOP_RESULTS)/3_place.odb
+# Placed timing at the slow corner, with the partitions by their slow view
+TOP_SLOW_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(PORT_VIEW_LIB)
+
+$(TOP_BUILD)/timing/timing_summary.txt: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_FLOW_DIR)/report_timing.tcl \
+	  $(TOP_FLOW_DIR)/../dedup_port/report_timing.tcl
+	@echo "place-top: slow-corner timing of the placed top"
+	@mkdir -p $(@D)
+	@$(call layout_script,$(TOP_FLOW_DIR)/report_timing.tcl,$(@D)/timing.log,\
+	  PLACED_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(TOP_SDC) REPORT_DIR=$(@D) SLOW_LIBS="$(TOP_SLOW_LIBS)" \
+	  REPORT_GROUPS="clk_core hclk $(addprefix clk_rx,0 1 2 3 4 5 6 7) {path delay} asynchronous")
+	@sed 's/^/place-top: /' $@
+	@grep -h "^timing: flush\|^timing: worst" $(@D)/timing.log | sed 's/^timing: /place-top: /'
+
+place-top: $(TOP_BUILD)/timing/timing_summary.txt
 
 # Picture of the placed top, drawn from its DEF
 $(TOP_IMAGE): $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/image.tcl
