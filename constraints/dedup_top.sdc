@@ -33,8 +33,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Hold scan and test muxes in their functional state.
   set_case_analysis 0 $test_ports
 } else {
-  # Bound the static test inputs in the flow, so that the scan enable gets a buffer tree.
-  set_max_delay 840 -ignore_clock_latency -from $test_ports
+  # The tester changes the static test inputs only between shift and capture, so they have one 10 ns test period.
+  set_max_delay 10000 -ignore_clock_latency -from $test_ports
   # A static test input has no hold relation to either clock.
   set_false_path -hold -from $test_ports
 }
@@ -98,6 +98,14 @@ set_max_delay 840 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 3199 -ignore_clock_latency -from [get_ports {rst_rx*_n}]
 # The synchronizers take a release on their second edge, so no reset has a hold relation.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx*_n}]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # With test_mode free the flow also times the synchronizers' test bypass, which takes rst_core_n straight to the
+  # logic. The bypass serves only in test mode, where a reset changes between periods of the 10 ns test clock.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n] -to [all_registers -data_pins]
+  # The synchronizers' clear pins and the partitions' reset pins keep the release bound that sign-off applies.
+  set_max_delay 840 -ignore_clock_latency -from [get_ports rst_core_n] \
+    -to [concat [all_registers -async_pins] [get_pins u_port*/rst_core_n]]
+}
 
 # Crossings between the receive clocks and the core clock
 # core_wake, flush_req_rx, evt_* and the flush acknowledge reach synchronizers within one core period.

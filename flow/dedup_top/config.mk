@@ -64,6 +64,14 @@ export DONT_BUFFER_PORTS     = 1
 export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 
+# Timing repair and legalization
+# The stock flow repairs only design rules before the tree, which leaves the
+# landing, arbiter and hit paths at their synthesized sizes. The guide boxes
+# steer global placement alone, because detailed placement treats them as
+# fences.
+export POST_RESIZE_TCL       = $(TOP_FLOW_DIR)/repair_timing.tcl
+export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/release_guides.tcl
+
 # Scan, with the partition's scripts
 # The top's own flops are swapped after the floorplan and stitched by
 # location after global placement: four chains on clk_core, whose gated

@@ -35,7 +35,7 @@ proc orientation {flip_x flip_y} {
   lindex {R0 MY MX R180} [expr {2 * $flip_x + $flip_y}]
 }
 
-# Guide the cells whose names match into a box, which other cells may share
+# Guide the cells whose names match into a box for global placement, which other cells may share
 proc guide {name pattern x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -209,7 +209,8 @@ foreach first [dict keys $ports] {
 # Keep the landing registers and the arbiter together at the hub, since the
 # placer otherwise draws each landing register toward its partition and the
 # landing-to-arbiter path then spans the spine. Keep the register block and
-# verdict output at the east end beside their pins.
+# verdict output at the east end beside their pins. The boxes are removed
+# before detailed placement, which would keep every other cell out of them.
 set channel_bottom [expr {$margin_y + $south_bank_y + $bank_height}]
 set channel_top [expr {$margin_y + $north_bank_y}]
 set hub_x [expr {$margin_x + $spine_x + $spine_length / 2}]

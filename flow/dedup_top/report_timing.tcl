@@ -36,13 +36,17 @@ paths $report "Hit OR into the verdict" \
   report_checks -from $hits -to [get_pins u_pipeline/*/D] -format end -group_path_count 5 -endpoint_path_count 1
 close $report
 
-# Sum up both findings
+# Sum up the findings
 with_output_to_variable text [list report_checks -through [get_pins u_port*/flush_busy_core] -to [get_pins u_arbiter/*/D]]
 if {[string match "*No paths found*" $text]} {
   puts "timing: flush_busy_core has no path into the arbiter's registers"
 } else {
   puts "timing: flush_busy_core still reaches the arbiter's registers"
 }
+set path [lindex [find_timing_paths -through [get_pins {u_port*/sig_valid u_port*/sig_data*}] \
+  -to [get_pins u_landing/*/D] -sort_by_slack] 0]
+puts [format "timing: worst partition to landing slack %.1f ps, from %s to %s" [get_property $path slack] \
+  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 foreach {label from to} [list "landing to arbiter" [get_pins u_landing/*/CLK] [get_pins u_arbiter/*/D] \
   "hit OR to write enable" $hits $write_enables] {
   set path [lindex [find_timing_paths -from $from -to $to -sort_by_slack] 0]

@@ -58,14 +58,14 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement: pins, global and detailed placement, checks
 $(TOP_BUILD)/place.sha256: $(TOP_RESULTS)/2_floorplan.odb top-always
-	$(call top-checksum,$(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_FLOW_DIR)/,config.mk pins.tcl place.tcl \
-	  ../dedup_port/scan_stitch.tcl ../dedup_port/place_checks.tcl))
+	$(call top-checksum,$(TOP_RESULTS)/2_floorplan.odb $(addprefix $(TOP_FLOW_DIR)/,config.mk pins.tcl repair_timing.tcl \
+	  release_guides.tcl place.tcl ../dedup_port/scan_stitch.tcl ../dedup_port/place_checks.tcl))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha256
 	$(if $(OPENROAD_EXE),,$(error OPENROAD_EXE must name the place-and-route tool, as tools/tools.mk does))
 	@echo "place-top: pins, global and detailed placement, checks"
 	@$(TOP_FLOW) do-place > $(TOP_BUILD)/place.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/place.log)
-	@grep -h "^pins: \|^place: \|^scan: chain\|^checks: " $(TOP_BUILD)/place.log | sed 's/^[a-z]*: /place-top: /'
+	@grep -h "^pins: \|^repair: \|^place: \|^scan: chain\|^checks: " $(TOP_BUILD)/place.log | sed 's/^[a-z]*: /place-top: /'
 
 # Placed timing at the slow corner, with the partitions by their slow view
 TOP_SLOW_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)) \
