@@ -251,8 +251,9 @@ access to it holds ``hreadyout`` low for a few ``hclk`` cycles (at most
      - ``SLICE_PERIOD``
      - RW
      - 0x0000_0400
-     - bits 15:0, core cycles a slice; a write below 512 sets 512, one
-       above 2,048 sets 2,048; bits 31:16 read 0
+     - bits 15:0, core cycles a slice; the whole written word is
+       clamped, so a write below 512 sets 512 and one above 2,048 (bits
+       31:16 included) sets 2,048; bits 31:16 read 0
    * - 0x00C
      - ``STATUS``
      - RO

@@ -227,7 +227,7 @@ class Engine:
         self.ctrl = value & 0x7
 
     def write_slice_period(self, value):
-        self.slice_period = min(max(value & 0xFFFF, PERIOD_MIN), PERIOD_MAX)
+        self.slice_period = min(max(value & 0xFFFFFFFF, PERIOD_MIN), PERIOD_MAX)
 
         # Compare the running timer with the new period
         self.next_rollover = max(self.slice_start + self.slice_period, self.cycle)
