@@ -8,7 +8,8 @@ whose test or run does not exist yet, or has not passed, says so in the
 last column and stays open.
 
 Testbench runs are named by their plusarg (``test=duplicates``). RTL
-assertions run in every testbench run.
+assertions run in every testbench run. Every run named below passed at
+commit ``4dd8080``.
 
 .. list-table::
    :header-rows: 1
@@ -53,8 +54,11 @@ assertions run in every testbench run.
      - high
      - Landing registers at the hub; arbitration from the landed copies;
        a landed entry is cleared when granted.
-     - Assertion in the landing arbiter that no entry is granted twice
-       (every run); placed timing of the landing paths in runs/.
+     - Assertion in the landing registers that no entry is granted twice
+       (every run). Placed timing at SS with ideal clocks (run record Top
+       placement at 840 ps): partition to landing +150.4 ps, landing to
+       arbiter +107.0 ps. Open: the same paths with the clock tree's
+       skew.
    * - DR-5
      - A reset of one FIFO side alone leaves the other side with stale
        pointers and replays old signatures.
@@ -99,7 +103,9 @@ assertions run in every testbench run.
      - medium
      - North row flipped about X; the path registered at S5 and built in
        LVT.
-     - Open: placed timing of the hit-OR paths at SS, in runs/.
+     - Placed timing at SS with ideal clocks (run record Top placement
+       at 840 ps): worst hit OR to a bank's ``we_in`` +178.4 ps over all
+       20 banks. Open: the same after the clock tree.
    * - DR-11
      - Stalling the receive copy is normal operation, and ``tready`` had
        no output budget.
