@@ -135,8 +135,9 @@ commit ``4dd8080``.
      - high
      - The flush clears the port's landing register, a ``sig_ready``
        during a flush is ignored, and the acknowledge waits for both.
-     - ``test=rst_rx`` (reset with a signature landed during the init
-       walk and with the verdict port held).
+     - ``test=rst_rx`` (reset with signatures landed and queued behind
+       a held verdict port, then traffic again). The variant with a
+       signature landed during the init walk has no run of its own.
    * - DR-15
      - A signature whose folded tag is zero matches every empty way.
      - medium
