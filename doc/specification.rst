@@ -424,6 +424,44 @@ and the enable reaches its gate, whose clock is about 400 ps earlier,
 with about 150 ps to spare at the slow corner. Every enable is met in
 mode func with no timing exception.
 
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean arrival of its clock at the registers
+(see the interface page for the top's ports). The partition's budgets
+are split from the top's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Budget outside the partition
+     - Derivation
+   * - ``s_axis_*`` inputs, ``s_axis_tready``
+     - 1.45 ns
+     - the top's 1.40 ns and up to 50 ps across the edge channel;
+       ``tready`` is registered, so its 1.40 ns at the top leaves about
+       1.5 ns of slack
+   * - ``sig_valid``, ``sig_data``, ``flush_busy_core`` outputs
+     - 500 ps
+     - about 150 ps of buffered wire across the 170 um to the hub's
+       landing register, 25 ps of setup and up to 100 ps of skew, leaving
+       315 ps for the output flop and its route to the pin
+   * - ``sig_ready`` input
+     - 340 ps
+     - about 60 ps of clock to output at the hub and 150 ps of wire, plus
+       the skew
+   * - ``core_wake``, ``flush_req_rx``, ``evt_*`` outputs
+     - 540 ps of the 840 ps crossing bound
+     - the partition keeps 300 ps from its flop to the pin
+   * - ``cfg_*`` inputs
+     - one core period
+     - the rest of a receive period, 2,359 ps, is left for the strip and
+       mask logic behind them
+
+Inputs are driven by a BUFx4 cell. Outputs carry 10 fF at the top and
+5 fF at a partition's pins.
+
 Resets
 ------
 
