@@ -1693,6 +1693,13 @@ module dedup_tb;
     other_waits = 0;
     bench = new();
 
+    // Assert every reset by a falling edge before the first clock edge.
+    // From a random start the reset synchronizers only clear on that edge,
+    // and assertions would otherwise sample their random outputs.
+    rst_core_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) rst_rx_n[p] = 1'b1;
+    hresetn = 1'b1;
+    #0.05;
     rst_core_n = 1'b0;
     for (int p = 0; p < PORTS; p++) rst_rx_n[p] = 1'b0;
     hresetn = 1'b0;
