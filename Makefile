@@ -136,6 +136,9 @@ equiv-port: $(PORT_NETLIST) $(PORT_EQUIV_NETLIST)
 	@$(call prove,dedup_port,$(filter-out %.f,$(call sources,$(PORT_LISTS))),$(PORT_EQUIV_NETLIST),$(PORT_EQUIV),\
 	  clk_rx clk_core,scan_en=0,$(PORT_SCAN_OUTPUTS),$(PORT_SLOW_LIBS),$(PORT)/synth/stages)
 
+# Partition clock tree, routing and GDS
+include flow/dedup_port/route.mk
+
 # Top
 TOP := $(BUILD)/dedup_top
 TOP_NETLIST := $(TOP)/synth/dedup_top.v

@@ -3,7 +3,8 @@ design = "designs/dedup_port.json"
 
 [files]
 synth = "build/flow/dedup_port/synth/dedup_port.v"
-def = "build/flow/dedup_port/placed.def"
+def = "build/flow/dedup_port/routed/dedup_port.def"
+gds = "build/flow/dedup_port/routed/dedup_port.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +51,42 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Crossings between the receive and core sides of the signature FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_pointer_gray", "u_core_side.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers, each taken by a two-flop synchronizer on the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.request_q[1]", "u_fifo.flush_ack", "u_core_side.request_q[1]", "u_core_side.flush_ack"]
+reason = "levels of the four-phase flush handshake, each held until the other side answers (Dhaulagiri-DEDUP specification, section FIFO flush)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entries"]
+to = ["u_core_side.sig_data"]
+reason = "FIFO words, loaded on the core side only behind a write pointer that it has synchronized"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizer u_rx_reset on the ungated clk_rx branch"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_strip_en", "cfg_mask_en"]
+reason = "quasi-static configuration, changed only while the ports are idle (Dhaulagiri-DEDUP interface, section Registers), registered once on clk_rx"
+
+# Power from the bench's workload run, which saturates every port and then idles with the clocks gated
+[power]
+workload = "test=workload"

@@ -42,10 +42,26 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The CRC matrices are dense in short wires. With the placer's inflation aimed at 75% of the routing
+# capacity, global routing ends with no overflow. At the default it left about 95 tracks over.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 
 # Clock tree
-# Port budgets follow the built tree, so the SDC is read again before timing repair.
+# Clock wires are estimated on M5, where the tree is routed. The skew limit in ps covers both trees and
+# is passed to the tree builder by the tool layer's hook. Port budgets follow the built tree, so the SDC
+# is read again before timing repair.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
+export CTS_MAX_SKEW = 40
+export PRE_CTS_TCL = $(PROJECT_ROOT)/tools/cts_skew.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+
+# Timing repair
+# Hold inside the partition reads 4 to 6 ps worse in flat timing at the top, so repair keeps 20 ps in
+# hand at both corners. The same margins serve after the tree and after global routing.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Routing
+# Signal routing stops at M6 (set with the floorplan), whose straps carry the supply pins.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl

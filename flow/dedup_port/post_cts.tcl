@@ -9,5 +9,9 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+
+# Report slack and tree latency at each corner
+source [file join [file dirname [info script]] summary.tcl]
+foreach line [timing_summary $::env(CORNERS)] {
+  puts "cts: $line"
+}

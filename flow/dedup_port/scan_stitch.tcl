@@ -162,8 +162,18 @@ foreach {clock ends} $chains {
       set tie_net [[$driver_inst findITerm A] getNet]
       [$driver_inst findITerm A] connect $tail
     } else {
+      # Give the port a buffer of its own, which port buffering skipped while the port was constant
+      # The last flop's output also feeds logic, and a port on such a net fails sign-off's port check.
       set tie_net [$scan_out getNet]
-      $scan_out connect $tail
+      set name [string trim [regsub -all {[^A-Za-z0-9]+} $scan_out_name _] _]
+      set port_net [odb::dbNet_create $block ${name}_buffered]
+      $scan_out connect $port_net
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+      [$buffer findITerm A] connect $tail
+      [$buffer findITerm Y] connect $port_net
+      lassign [$scan_out getFirstPinLocation] ok pin_x pin_y
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
     }
     foreach iterm [$tie_net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT" && [llength [$tie_net getITerms]] == 1} {

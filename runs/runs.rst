@@ -1,0 +1,91 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow, as far as the stage that it
+reached. Setup WNS and TNS are read at the slow corner and hold WNS at the
+fast corner, from the flow's report of that stage. Sign-off figures, where a
+sign-off ran, follow in brackets. Overflow is the excess over the adjusted
+capacity that global routing left, DRC count is the router's violations
+after detailed routing, and area is the cell area that the flow reports at
+global route. A dash marks a figure that the run did not reach or that was
+not kept. A commit with a star had the uncommitted flow changes of its run
+record on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC count
+     - Area
+   * - ``dedup_port``, committed placement
+     - ``f3bd84a*``
+     - global route
+     - 135.4 ps
+     - 0
+     - -
+     - 95 tracks
+     - -
+     - 2,850 um2
+   * - ``dedup_port``, placement density 0.60
+     - ``f3bd84a*``
+     - global route
+     - -
+     - -
+     - -
+     - 119 tracks
+     - -
+     - 2,851 um2
+   * - ``dedup_port``, layer adjustment 0.15
+     - ``f3bd84a*``
+     - global route
+     - -
+     - -
+     - -
+     - 34 tracks
+     - -
+     - 2,849 um2
+   * - ``dedup_port``, routability target 0.85
+     - ``f3bd84a*``
+     - global route
+     - -
+     - -
+     - -
+     - 16 tracks
+     - -
+     - 2,849 um2
+   * - ``dedup_port``, routability target 0.75
+     - ``f3bd84a*``
+     - GDS
+     - 125.3 ps
+     - 0
+     - 12.5 ps
+     - 0
+     - 0
+     - 2,852 um2
+   * - ``dedup_port``, hold margin 20 ps
+     - ``f3bd84a*``
+     - GDS, timing sign-off
+     - 126.4 ps (127.9 ps)
+     - 0 (0)
+     - 18.1 ps (17.6 ps)
+     - 0
+     - 0
+     - -
+   * - ``dedup_port``, scan output buffers
+     - ``f3bd84a*``
+     - GDS, full sign-off
+     - 122.5 ps (129.5 ps)
+     - 0 (0)
+     - 18.8 ps (19.0 ps)
+     - 0
+     - 0
+     - 2,900 um2
+
+The runs of the partition's first route are described in the run record
+*First route of the port partition*.
