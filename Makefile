@@ -189,3 +189,4 @@ ci-steps: place-port equiv-port synth-top
 # Verification
 include mk/verify.mk
 include mk/dft.mk
+include mk/power.mk
