@@ -120,8 +120,9 @@ commit ``4dd8080``.
      - high
      - The request is synchronized on an ungated ``clk_rx`` branch ahead
        of the gate, and the gate is enabled only from ``clk_rx`` signals.
-     - Open: crossings check on the partition's netlist; ``test=rst_core``
-       exercises the path.
+     - The sign-off crossings check passes on the routed partition
+       (8 of 8 items, run at ``01a3e19``); ``test=rst_core`` exercises
+       the path.
    * - DR-13
      - An rx reset clears the write pointer before the flush request
        arrives, so the core side replays an old entry.
