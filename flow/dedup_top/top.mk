@@ -37,7 +37,7 @@ endef
 # Show the tail of a failed stage's log
 top-log-tail = || { tail -n 40 $(1); false; }
 
-.PHONY: floorplan-top place-top image-top top-always
+.PHONY: floorplan-top place-top image-top cts-top clock-report-top top-always
 top-always:
 
 # Floorplan: netlist into the database, die, blocks, taps and grid
@@ -94,3 +94,46 @@ $(TOP_IMAGE): $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/image.tcl
 	openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW_DIR)/image.tcl > $(TOP_BUILD)/image.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/image.log)
 
 image-top: $(TOP_IMAGE)
+
+# Clock tree: trunk, hub gates, branch trees and their padding
+# The tree is balanced against the partition's clock-tree view where the partition flow has written one, since
+# the placed view carries no clock latency. The stage times the top with that view alone, copied beside the
+# tree because the partition flow can rewrite it at any time.
+PORT_TREE_LIB ?= $(firstword $(wildcard build/flow/dedup_port/routed/dedup_port_slow.lib) $(PORT_VIEW_LIB))
+TREE_LIMITS   := $(TOP_FLOW_DIR)/clock_limits.tcl
+TOP_CTS_ODB   := $(TOP_RESULTS)/4_cts.odb
+TOP_CTS_VIEW  := $(TOP_RESULTS)/4_cts_dedup_port_slow.lib
+TOP_TREE_LIBS  = $(filter-out $(PORT_VIEW_LIB),$(TOP_SLOW_LIBS)) $(TOP_CTS_VIEW)
+
+$(TOP_BUILD)/cts.sha256: $(TOP_RESULTS)/3_place.odb top-always
+	$(call top-checksum,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(PORT_TREE_LIB) $(TREE_LIMITS) \
+	  tools/trunk_layers.tcl $(addprefix $(TOP_FLOW_DIR)/,cts.tcl cts_balance.tcl clock_leaves.tcl rc.tcl))
+
+$(TOP_CTS_ODB): $(TOP_BUILD)/cts.sha256
+	@echo "cts-top: trunk, hub gates, branch trees and padding, balanced with $(PORT_TREE_LIB)"
+	@cp $(PORT_TREE_LIB) $(TOP_CTS_VIEW)
+	@$(call layout_script,$(TOP_FLOW_DIR)/cts.tcl,$(TOP_BUILD)/cts.log,\
+	  PLACED_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(TOP_SDC) SLOW_LIBS="$(TOP_TREE_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TRUNK_LAYERS_TCL=tools/trunk_layers.tcl \
+	  TREE_ODB=$(TOP_RESULTS)/4_1_cts_tree.odb)
+	@$(call layout_script,$(TOP_FLOW_DIR)/cts_balance.tcl,$(TOP_BUILD)/cts_balance.log,\
+	  TREE_ODB=$(TOP_RESULTS)/4_1_cts_tree.odb TIMING_SDC=$(TOP_SDC) SLOW_LIBS="$(TOP_TREE_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_TREE_LIB=$(TOP_CTS_VIEW) CLOCK_LIMITS=$(TREE_LIMITS) \
+	  CTS_ODB=$@ CTS_DEF=$(TOP_RESULTS)/4_cts.def)
+	@grep -h "^cts: " $(TOP_BUILD)/cts.log $(TOP_BUILD)/cts_balance.log | sed 's/^cts: /cts-top: /'
+
+cts-top: $(TOP_CTS_ODB)
+
+# Clock figures of the tree against their limits, at the slow corner in mode func
+CLOCK_ODB    ?= $(TOP_CTS_ODB)
+CLOCK_LIMITS ?= $(TREE_LIMITS)
+CLOCK_REPORT ?= $(TOP_BUILD)/clock/clock_report.txt
+
+clock-report-top: $(CLOCK_ODB)
+	@echo "clock-report-top: $(CLOCK_ODB) against $(CLOCK_LIMITS)"
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	@$(call layout_script,scripts/clock_report.tcl,$(basename $(CLOCK_REPORT)).log,\
+	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(TOP_SDC) CLOCK_LIBS="$(TOP_TREE_LIBS)" CLOCK_LIMITS=$(CLOCK_LIMITS) \
+	  CLOCK_RC=$(TOP_FLOW_DIR)/rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_VIEW_LIB=$(TOP_CTS_VIEW) \
+	  CLOCK_REPORT=$(CLOCK_REPORT))
+	@sed 's/^/clock-report-top: /' $(CLOCK_REPORT)

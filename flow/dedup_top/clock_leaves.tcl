@@ -1,0 +1,79 @@
+# Clock network walks
+
+# List the clock pins that a net reaches through buffers and inverters
+# A gate, a flop, a bank or a partition ends the walk, so a gate's own branch is not included.
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[clock_leaves [$output getNet]]
+        }
+      }
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+# Name an instance pin as the timer knows it
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Give the latest or earliest rising arrival at a pin, in ps
+proc rise_arrival {iterm which} {
+  set pin [get_pins -quiet [pin_name $iterm]]
+  if {[llength $pin] != 1} {
+    error "clock pin [pin_name $iterm] is not known to the timer"
+  }
+  get_property $pin arrival_${which}_rise
+}
+
+# Give the partition's own clk_core tree latency from its slow view at the given slew, or 0 if the view has none
+# The view's max_clock_tree_path table is indexed by the input slew alone, and is read with linear interpolation.
+proc view_tree_latency {liberty pin slew} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp "pin\\(\"$pin\"\\)(.*?)\n    pin\\(" $text -> body]} {
+    error "$liberty has no pin $pin"
+  }
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $body -> template values]} {
+    return 0.0
+  }
+  set values [split $values ,]
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  if {![regexp "lu_table_template\\($template\\)\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
+    error "$liberty has no template $template"
+  }
+  set index [split $index ,]
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# Find the database instance of what insert_buffer returns
+proc db_inst {result} {
+  if {[catch {$result getName} name]} {
+    set name [get_full_name $result]
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
