@@ -39,15 +39,20 @@ commit ``4dd8080``.
      - high
      - Only the gates are early; every ungated flop hangs on a branch
        balanced into the leaf window.
-     - Open: clock-tree run with the insertion and skew script listing
-       every ungated flop, and gating checks in mode func at SS and FF.
+     - Top clock-tree run (run record Top clock tree): the ungated
+       branch lands in the leaf window with the gated ones, and every
+       gate enable meets setup at SS by at least 122.5 ps with no
+       exception. Open: gating hold, and the fast corner.
    * - DR-3
      - A leaf window of 470 to 570 ps breaks the 590 ps insertion and
        100 ps skew limits once derates apply.
      - high
      - Nominal window 505 to 560 ps (specification, Clock trunk and
        gates).
-     - Open: the clock script at SS with derates, across levels.
+     - ``clock_report.tcl`` at SS with derates, the partitions' own
+       trees included: latest leaf 581.9 ps, skew 77.9 ps after common
+       path (run record Top clock tree, placement-based). Open: the same
+       after routing.
    * - DR-4
      - Partition register to arbiter across 170 um plus an 8-way grant
        and select does not fit one cycle.

@@ -86,6 +86,25 @@ record on top.
      - 0
      - 0
      - 2,900 um2
+   * - ``dedup_top``, placement with repair
+     - ``f3bd84a*``
+     - detailed placement
+     - 72.6 ps
+     - 0
+     - -
+     - -
+     - -
+     - 4,591 um2 with taps
+   * - ``dedup_top``, ``clk_core`` tree, no repair
+     - ``bcdfa8f*``
+     - clock tree
+     - -36.3 ps
+     - -46.8 ps
+     - -125.1 ps
+     - -
+     - -
+     - -
 
 The runs of the partition's first route are described in the run record
-*First route of the port partition*.
+*First route of the port partition*, the top's in *Top placement at 840
+ps* and *Top clock tree*.
