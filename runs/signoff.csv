@@ -2,6 +2,8 @@ name,figure,value
 dedup_port,bench_cycles,8431
 dedup_port,bench_idle_end_ns,7066.8
 dedup_port,bench_idle_start_ns,5777.3
+dedup_port,bench_load_end_ns,5170.1
+dedup_port,bench_load_start_ns,970.1
 dedup_port,bench_lookup_mpps,595.24
 dedup_port,cell_area_um2,2870.83
 dedup_port,core_area_um2,4466.61
