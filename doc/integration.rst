@@ -3,8 +3,7 @@ Integration notes
 
 These notes are for the owner of the chip's top level, who places four
 copies of ``dedup_top``, one for each group of eight ports. The engine
-is not signed off yet, and the views listed below are placement-stage
-estimates until the routed views replace them.
+is not signed off yet: the port partition is, the top is not routed.
 
 Hand-off views
 --------------
@@ -16,11 +15,17 @@ Hand-off views
      - Make target
      - File
      - State
-   * - partition abstract and timing views
+   * - partition GDS, abstract and timing views
+     - ``finish-port``, ``routed-views-port``
+     - ``build/flow/dedup_port/routed/dedup_port.gds``, ``.lef``,
+       ``dedup_port_{slow,typical,fast}.lib``, ``.def``, ``.spef``
+     - routed and signed off (SIGNOFF PASS); the timing views use
+       placement-based wire estimates, not the extracted parasitics
+   * - partition placement views
      - ``views-port``
      - ``build/flow/dedup_port/dedup_port.lef``,
        ``dedup_port_{slow,typical,fast}.lib``
-     - from the placed partition; no clock-tree latency yet
+     - from the placed partition, for the top's synthesis and placement
    * - top netlist
      - ``synth-top``
      - ``build/flow/dedup_top/synth/dedup_top.v``
