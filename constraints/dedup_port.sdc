@@ -68,6 +68,16 @@ set_input_delay {*}$core_edge -min 0 [get_ports scan_in_core]
 set_output_delay {*}$core_edge -max 500 [get_ports scan_out_core]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out_core]
 
+# Receive inputs as the top times them
+# The top sees this partition through its timing view and times these inputs from the clk_rx pin. Where a
+# view asked for hold behind the partition's own clk_rx tree, every copy at the top would miss hold by the
+# tree's delay. The flow therefore repairs their hold against a change right at the clk_rx pin, which
+# leaves the view's hold at the pin at or under zero. Sign-off keeps the budget from the mean arrival.
+if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set rx_pin_inputs [get_ports {s_axis_tvalid s_axis_tlast s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*] scan_in_rx}]
+  set_input_delay -clock clk_rx -min 0 $rx_pin_inputs
+}
+
 # Resets
 # rst_core_n asserts at any time and is released through a synchronizer within one core period.
 set_max_delay 840 -ignore_clock_latency -from [get_ports rst_core_n]

@@ -5,16 +5,16 @@ dedup_port,bench_idle_start_ns,5777.3
 dedup_port,bench_load_end_ns,5170.1
 dedup_port,bench_load_start_ns,970.1
 dedup_port,bench_lookup_mpps,595.24
-dedup_port,cell_area_um2,2870.83
+dedup_port,cell_area_um2,3074.06
 dedup_port,core_area_um2,4466.61
 dedup_port,die_area_um2,4771.51
 dedup_port,excepted_endpoints,504
 dedup_port,exceptions,23
-dedup_port,hold_slack_ns,0.018982
+dedup_port,hold_slack_ns,0.019199
 dedup_port,max_delays_ns,20.698
 dedup_port,period_ns,0.84
-dedup_port,power_mw,1.52456
-dedup_port,setup_slack_ns,0.129479
+dedup_port,power_mw,1.57728
+dedup_port,setup_slack_ns,0.126607
 dedup_port,synth_cells,15780
 dedup_port,timed_endpoints,10130
-dedup_port,wire_length_um,130234
+dedup_port,wire_length_um,134717

@@ -74,7 +74,7 @@ finish-port: $(PORT_ROUTED_DEF) $(PORT_ROUTED_GDS)
 
 # Write the partition's views from the routed database, for the top
 # As for the placed views, each corner is written in a session of its own from an SDC without its driving
-# cell.
+# cell. The wires are those extracted from the routed database, which the finish step writes as SPEF.
 PORT_ROUTED_LEF := $(PORT_ROUTED)/dedup_port.lef
 PORT_ROUTED_LIB := $(PORT_ROUTED)/dedup_port_slow.lib
 PORT_ROUTED_LIB_TYPICAL := $(PORT_ROUTED)/dedup_port_typical.lib
@@ -85,7 +85,7 @@ PORT_ROUTED_VIEWS := $(PORT_ROUTED_LEF) $(PORT_ROUTED_LIB) $(PORT_ROUTED_LIB_TYP
 # $(call routed_view,corner,Liberty,view,more variables)
 routed_view = $(call layout_script,$(PORT_SCRIPTS)/views.tcl,$(PORT_ROUTED)/views/$(1).log,\
   VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(PORT_FINAL_ODB) VIEW_SDC=$(PORT_ROUTED)/views/dedup_port.sdc \
-  VIEW_CLOCK_TREE=1 VIEW_LIB=$(3) $(4))
+  VIEW_CLOCK_TREE=1 VIEW_LIB=$(3) VIEW_SPEF=$(PORT_ROUTED)/dedup_port.spef $(4))
 
 $(PORT)/stamps/routed-views: $(PORT_FINAL_ODB) FORCE
 	@$(call stamp,$(PORT_FINAL_ODB) $(PORT_SDC) $(PORT_SCRIPTS)/views.tcl tools/tools.mk)

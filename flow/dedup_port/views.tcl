@@ -8,7 +8,15 @@ read_db $::env(VIEW_ODB)
 set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
 read_sdc $::env(VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# A routed database gives its extracted wires, a placed one the placement's estimate
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  puts "views: wires from $::env(VIEW_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "views: wires estimated from placement"
+}
+set view_cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "dedup_port"}]
 
 # Find the outputs that hang unbuffered on a net of the partition's own logic
 # A scan output joins the last flop of its chain, which can also drive a functional output.
@@ -33,9 +41,9 @@ proc read_text {file} {
 
 # Write the timing model, with no source latency of the top's in it
 set_clock_latency -source 0 [all_clocks]
-set library_name dedup_port_$::env(VIEW_CORNER)
+set library_name ${view_cell}_$::env(VIEW_CORNER)
 if {[llength $shared] == 0} {
-  write_timing_model -library_name $library_name -cell_name dedup_port $::env(VIEW_LIB)
+  write_timing_model -library_name $library_name -cell_name $view_cell $::env(VIEW_LIB)
 } else {
   # Bound the shared outputs at 12 fF and keep the writer's own limits on the rest
   # The writer times an output whose path passes a shared net with the shared output at its capacitance limit,
@@ -44,9 +52,9 @@ if {[llength $shared] == 0} {
   # twice, and the limited one takes the plain one's limits for every other output. 12 fF admits one of the top's
   # 10 fF ports at the end of a short wire.
   set plain_view $::env(VIEW_LIB).plain
-  write_timing_model -library_name $library_name -cell_name dedup_port $plain_view
+  write_timing_model -library_name $library_name -cell_name $view_cell $plain_view
   set_max_capacitance 12 [current_design]
-  write_timing_model -library_name $library_name -cell_name dedup_port $::env(VIEW_LIB)
+  write_timing_model -library_name $library_name -cell_name $view_cell $::env(VIEW_LIB)
 
   # Read the plain limits
   set limit {pin\("([^"]+)"\)\s*\{[^\}]*?max_capacitance : ([0-9.]+);}
