@@ -1,0 +1,177 @@
+# Flat timing tests
+
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+
+# Two copies of a small partition under a top with one buffer of its own
+PORT_NETLIST = """\
+module dedup_port (clk_rx, d, q);
+ input clk_rx;
+ input d;
+ output q;
+ wire n_d;
+ wire n_q;
+ BUFx2_ASAP7_75t_R u_in (.A(d), .Y(n_d));
+ DFFHQNx1_ASAP7_75t_R u_ff (.D(n_d), .CLK(clk_rx), .QN(n_q));
+ BUFx2_ASAP7_75t_R u_out (.A(n_q), .Y(q));
+endmodule
+"""
+
+TOP_NETLIST = """\
+module dedup_top (clk_rx0, clk_rx1, d0, d1, q0, q1);
+ input clk_rx0;
+ input clk_rx1;
+ input d0;
+ input d1;
+ output q0;
+ output q1;
+ wire n_d0;
+ BUFx2_ASAP7_75t_R u_buf (.A(d0), .Y(n_d0));
+ dedup_port u_port0 (.clk_rx(clk_rx0), .d(n_d0), .q(q0));
+ dedup_port u_port1 (.clk_rx(clk_rx1), .d(d1), .q(q1));
+endmodule
+"""
+
+SPEF_HEADER = """\
+*SPEF "ieee 1481-1999"
+*DESIGN "{design}"
+*DATE ""
+*VENDOR ""
+*PROGRAM ""
+*VERSION ""
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+"""
+
+# Nets as (name, driver, load), each node written as the SPEF names it
+TOP_NETS = [
+    ("clk_rx0", "*P clk_rx0 I", "*I u_port0:clk_rx I"),
+    ("clk_rx1", "*P clk_rx1 I", "*I u_port1:clk_rx I"),
+    ("d0", "*P d0 I", "*I u_buf:A I"),
+    ("n_d0", "*I u_buf:Y O", "*I u_port0:d I"),
+    ("d1", "*P d1 I", "*I u_port1:d I"),
+    ("q0", "*I u_port0:q O", "*P q0 O"),
+    ("q1", "*I u_port1:q O", "*P q1 O"),
+]
+
+PORT_NETS = [
+    ("clk_rx", "*P clk_rx I", "*I u_ff:CLK I"),
+    ("d", "*P d I", "*I u_in:A I"),
+    ("n_d", "*I u_in:Y O", "*I u_ff:D I"),
+    ("n_q", "*I u_ff:QN O", "*I u_out:A I"),
+    ("q", "*I u_out:Y O", "*P q O"),
+]
+
+SDC = """\
+foreach clock {{clk_rx0 clk_rx1}} {{
+  create_clock -name $clock -period 1000 [get_ports $clock]
+}}
+if {{[info exists ::clock_tree_built] && $::clock_tree_built}} {{
+  set_propagated_clock [all_clocks]
+}}
+set_input_delay 100 -clock clk_rx0 [get_ports d0]
+set_input_delay 100 -clock clk_rx1 [get_ports d1]
+set_output_delay {output} -clock clk_rx0 [get_ports q0]
+set_output_delay {output} -clock clk_rx1 [get_ports q1]
+"""
+
+
+def spef(design, nets):
+    """Write a SPEF with one wire of 20 ohm between the driver and the load of each net."""
+    text = SPEF_HEADER.format(design=design)
+    for name, driver, load in nets:
+        first = driver.split()[1]
+        second = load.split()[1]
+        text += f"*D_NET {name} 0.002\n*CONN\n{driver}\n{load}\n*CAP\n1 {first} 0.001\n2 {second} 0.001\n"
+        text += f"*RES\n1 {first} {second} 20\n*END\n\n"
+    return text
+
+
+@pytest.fixture
+def design(tmp_path):
+    """Give the files of a design that meets timing, by name."""
+    files = {
+        "FLAT_TOP_NETLIST": ("top.v", TOP_NETLIST),
+        "FLAT_PORT_NETLIST": ("port.v", PORT_NETLIST),
+        "FLAT_TOP_SPEF": ("top.spef", spef("dedup_top", TOP_NETS)),
+        "FLAT_PORT_SPEF": ("port.spef", spef("dedup_port", PORT_NETS)),
+        "FLAT_func_SDC": ("func.sdc", SDC.format(output=100)),
+    }
+    paths = {}
+    for variable, (name, text) in files.items():
+        path = tmp_path / name
+        path.write_text(text)
+        paths[variable] = str(path)
+    return paths
+
+
+def run_flat(tmp_path, files):
+    """Time the slow corner in mode func through the make rule, and give its output."""
+    folder = tmp_path / "flat"
+    settings = [f"{name}={value}" for name, value in files.items()]
+    result = subprocess.run(
+        ["make", "--no-print-directory", str(folder / "slow_func" / "summary.txt"), f"FLAT={folder}",
+         "FLAT_PORTS=0 1", "THREADS=2", *settings],
+        cwd=ROOT, capture_output=True, text=True, timeout=300)
+    log = folder / "slow_func" / "timing.log"
+    output = result.stdout + result.stderr + (log.read_text() if log.exists() else "")
+    print(output)
+    return result.returncode, output
+
+
+def test_two_copies_pass(tmp_path, design):
+    status, output = run_flat(tmp_path, design)
+    assert status == 0
+    assert "flat: PASS slow/func" in output
+    assert "unannotated drivers of loaded nets: 0 0 0" in output
+    summary = (tmp_path / "flat" / "slow_func" / "summary.txt").read_text()
+    assert summary.split("\n")[1].split()[:2] == ["clk_rx0", "setup"]
+
+
+def test_spef_of_the_other_level_fails(tmp_path, design):
+    design["FLAT_TOP_SPEF"] = design["FLAT_PORT_SPEF"]
+    status, output = run_flat(tmp_path, design)
+    assert status != 0
+    assert "is the SPEF of dedup_port, not of dedup_top" in output
+
+
+def test_missing_input_fails(tmp_path, design):
+    design["FLAT_PORT_NETLIST"] = str(tmp_path / "absent.v")
+    status, output = run_flat(tmp_path, design)
+    assert status != 0
+    assert f"flat: FAIL missing input {tmp_path / 'absent.v'}" in output
+
+
+def test_unannotated_nets_fail(tmp_path, design):
+    Path(design["FLAT_PORT_SPEF"]).write_text(spef("dedup_port", PORT_NETS[:1]))
+    design["FLAT_UNANNOTATED_LIMIT"] = "1"
+    status, output = run_flat(tmp_path, design)
+    assert status != 0
+    assert "flat: FAIL slow/func, 2 drivers of loaded nets in u_port0 have no parasitics, limit 1" in output
+
+
+def test_timer_warning_fails(tmp_path, design):
+    # The two unannotated drivers of each copy pass the default limit, and the nets through the partition's
+    # ports, which the annotation report leaves out, draw the timer's warning.
+    Path(design["FLAT_PORT_SPEF"]).write_text(spef("dedup_port", PORT_NETS[:1]))
+    status, output = run_flat(tmp_path, design)
+    assert status != 0
+    assert "flat: FAIL slow/func, the timer warned" in output
+
+
+def test_negative_slack_fails(tmp_path, design):
+    Path(design["FLAT_func_SDC"]).write_text(SDC.format(output=990))
+    status, output = run_flat(tmp_path, design)
+    assert status != 0
+    assert "negative slack" in output
