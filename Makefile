@@ -144,12 +144,13 @@ TOP := $(BUILD)/dedup_top
 TOP_NETLIST := $(TOP)/synth/dedup_top.v
 TOP_SDC := constraints/dedup_top.sdc
 
-$(TOP)/stamps/synth: $(PORT_VIEWS) FORCE
-	@$(call stamp,$(call sources,$(TOP_LISTS)) tools/synth.tcl tools/tools.mk $(TOP_SDC) $(PORT_VIEW_LIB) $(PORT_VIEW_LEF))
+# The top is synthesized around the routed partition's views, as it is laid out.
+$(TOP)/stamps/synth: $(PORT_ROUTED_VIEWS) FORCE
+	@$(call stamp,$(call sources,$(TOP_LISTS)) tools/synth.tcl tools/tools.mk $(TOP_SDC) $(PORT_ROUTED_LIB) $(PORT_ROUTED_LEF))
 
 $(TOP_NETLIST): $(TOP)/stamps/synth
-	@echo "synth-top: synthesizing dedup_top with the placed dedup_port views as a block, $(THREADS) threads"
-	@$(call synthesize,dedup_top,$(TOP_LISTS),$(TOP_SDC),$(TOP)/synth,dedup_port,$(PORT_VIEW_LIB),$(PORT_VIEW_LEF))
+	@echo "synth-top: synthesizing dedup_top with the routed dedup_port views as a block, $(THREADS) threads"
+	@$(call synthesize,dedup_top,$(TOP_LISTS),$(TOP_SDC),$(TOP)/synth,dedup_port,$(PORT_ROUTED_LIB),$(PORT_ROUTED_LEF))
 	@grep -h "FLOW-040" $(TOP)/synth/synth.log | sed 's/^/synth-top: /'
 
 synth-top: $(TOP_NETLIST)
@@ -175,7 +176,7 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-steps || { echo "ci-flow: failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s with $(THREADS) threads"
 
-ci-steps: place-port equiv-port synth-top
+ci-steps: place-port equiv-port routed-views-port synth-top
 	@echo "ci-flow: layout check of the placed partition"
 	@FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py --level port --def $(PORT)/placed.def --config $(PORT_CONFIG)
 	@echo "ci-flow: constraints that match nothing, in the flow's logs"
@@ -190,3 +191,5 @@ ci-steps: place-port equiv-port synth-top
 include mk/verify.mk
 include mk/dft.mk
 include mk/power.mk
+include mk/flat.mk
+include mk/signoff.mk

@@ -38,8 +38,8 @@ SCAN_TOP_BLOCKS ?= $(PORT)/placed.v
 SCAN_TOP_MODELS = $(SCAN_MODELS) tb/models/fakeram_256x128.v
 SCAN_TOP_OUT ?= $(DFT)/top/bench
 
-# Write the top's netlist from a copy of its placed database
-$(DFT)/top/placed.v: $(SCAN_TOP_ODB)
+# Write the top's netlist from a copy of its placed or final database
+$(SCAN_TOP_NETLIST): $(SCAN_TOP_ODB)
 	@echo "scan-top: netlist of $(SCAN_TOP_ODB)"
 	@mkdir -p $(@D)
 	@cp $(SCAN_TOP_ODB) $(@D)/placed.odb

@@ -45,13 +45,14 @@ POWER_PORT_SPEF ?= $(PORT)/routed/dedup_port.spef
 POWER_PORT_LEF ?= $(PORT)/routed/dedup_port.lef
 POWER_PORT_LIB ?= $(PORT)/routed/dedup_port_typical.lib
 POWER_TOP_DEF ?= $(or $(TOP_RESULTS),build/flow-top/results/asap7/dedup_top/base)/3_place.def
+POWER_TOP_SPEF ?= none
 POWER_RAM_LEF := $(POWER_KIT)/lef/fakeram_256x128.lef
 POWER_RAM_LIB := $(POWER_KIT)/lib/NLDM/fakeram_256x128.lib
 POWER_SCOPE := power_tb.bench.dut
 
 # Rewrite the settings file only when a limit or an input path changes
 POWER_SETTINGS = $(POWER_LIMIT) $(POWER_UNANNOTATED_LIMIT) $(POWER_PORTS) $(POWER_PORT_DEF) $(POWER_PORT_SPEF) \
-  $(POWER_PORT_LEF) $(POWER_PORT_LIB) $(POWER_TOP_DEF)
+  $(POWER_PORT_LEF) $(POWER_PORT_LIB) $(POWER_TOP_DEF) $(POWER_TOP_SPEF)
 
 $(POWER)/settings: FORCE
 	@mkdir -p $(@D)
@@ -85,7 +86,7 @@ $(POWER)/top/power.txt: $(POWER)/bench/workload.vcd $(POWER_TOP_DEF) $(POWER_POR
 	  > $(@D)/activity.log || { tail -n 20 $(@D)/activity.log; false; }
 	@grep -h "not in the trace\|clock gate" $(@D)/activity.log || true
 	@$(call layout_script,scripts/idle_power.tcl,$(@D)/power.log,\
-	  POWER_LEVEL=dedup_top POWER_DEF=$(POWER_TOP_DEF) POWER_SPEF=none PLATFORM_DIR=$(POWER_KIT) \
+	  POWER_LEVEL=dedup_top POWER_DEF=$(POWER_TOP_DEF) POWER_SPEF=$(POWER_TOP_SPEF) PLATFORM_DIR=$(POWER_KIT) \
 	  POWER_RC=flow/dedup_top/rc.tcl POWER_LIBS="$(POWER_LIBS) $(POWER_RAM_LIB) $(POWER_PORT_LIB)" \
 	  POWER_LEFS="$(POWER_CELL_LEFS) $(POWER_RAM_LEF) $(POWER_PORT_LEF)" POWER_SDC=$(TOP_SDC) \
 	  POWER_SCOPE=dedup_top POWER_LOAD_SAIF=$(@D)/load.saif POWER_IDLE_SAIF=$(@D)/idle.saif \

@@ -1,12 +1,12 @@
 # Verification targets
 
 SIGNOFF_OUT := build/signoff-ci
-CHECKS ?= lock,design,bench,mutants
+CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-scripts bench-top bench-port
 
 # Run the continuous-integration set
-test: test-scripts xcheck bench-top bench-port ci-flow
+test: test-scripts xcheck ci-flow bench-top bench-port
 
 # Check the model, the generated files and the own scripts
 test-scripts:

@@ -46,8 +46,21 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 source $::env(CLOCK_RC)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# A routed top gives its extracted wires; a placed or tree database the placement's estimate
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {![file readable $::env(CLOCK_SPEF)]} {
+    give_up "missing input $::env(CLOCK_SPEF)"
+  }
+  read_spef $::env(CLOCK_SPEF)
+  puts "clock: wires from [file tail $::env(CLOCK_SPEF)]"
+} else {
+  if {![info exists ::env(WIRE_ESTIMATE_TCL)] || ![file readable $::env(WIRE_ESTIMATE_TCL)]} {
+    give_up "WIRE_ESTIMATE_TCL names no readable file"
+  }
+  source $::env(WIRE_ESTIMATE_TCL)
+  estimate_parasitics -placement
+  puts "clock: wires estimated from placement as extraction reads them"
+}
 source [file join [file dirname [info script]] .. flow dedup_top clock_leaves.tcl]
 
 # Collect every clock pin of clk_core, through buffers and gates

@@ -3,15 +3,18 @@ design = "designs/dedup_top.json"
 
 [files]
 synth = "build/flow/dedup_top/synth/dedup_top.v"
+def = "build/flow-top/routed/dedup_top.def"
+gds = "build/flow-top/routed/dedup_top.gds"
 
 [[macro]]
 name = "fakeram_256x128"
 
-# The partition's views come from its placed database until it is routed
+# The routed partition, by its abstract, layout and timing views
 [[macro]]
 name = "dedup_port"
-lef = "build/flow/dedup_port/dedup_port.lef"
-lib = { slow = "build/flow/dedup_port/dedup_port_slow.lib", typical = "build/flow/dedup_port/dedup_port_typical.lib", fast = "build/flow/dedup_port/dedup_port_fast.lib" }
+lef = "build/flow/dedup_port/routed/dedup_port.lef"
+gds = "build/flow/dedup_port/routed/dedup_port.gds"
+lib = { slow = "build/flow/dedup_port/routed/dedup_port_slow.lib", typical = "build/flow/dedup_port/routed/dedup_port_typical.lib", fast = "build/flow/dedup_port/routed/dedup_port_fast.lib" }
 
 [[mode]]
 name = "func"

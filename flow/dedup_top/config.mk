@@ -6,9 +6,9 @@ export PLATFORM        = asap7
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# Partition views, by default those that the partition flow writes from its placed database
+# Partition views, by default those that the partition flow writes from its routed database
 # A stand-in can be given on make's command line, but a missing view stops the flow here.
-PORT_VIEWS ?= $(abspath $(TOP_FLOW_DIR)/../../build/flow/dedup_port)
+PORT_VIEWS ?= $(abspath $(TOP_FLOW_DIR)/../../build/flow/dedup_port/routed)
 PORT_VIEW_LEF ?= $(PORT_VIEWS)/dedup_port.lef
 PORT_VIEW_LIB ?= $(PORT_VIEWS)/dedup_port_slow.lib
 PORT_VIEW_LIB_FAST ?= $(PORT_VIEWS)/dedup_port_fast.lib
@@ -30,6 +30,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PORT_VIEW_LIB_FAST)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/rc.tcl
 
+# Cells kept out of repair, as in the partition
+# The platform sets this list after this file, so it is held with override. Flops, latches and clock gates
+# stay RVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* \
+  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_L DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_L DLL*_ASAP7_75t_SL
+
 # Floorplan blocks, found by master and instance name
 export TOP_PORT_MASTER  = dedup_port
 export TOP_PORT_PATTERN = u_port(\d+)
@@ -40,7 +46,8 @@ export TOP_EAST_PATTERN = ^u_(regs|output)\W
 
 # Floorplan sizes in um
 export TOP_PARTITION_CHANNEL = 12
-export TOP_SLICE_CHANNEL     = 14
+export TOP_SLICE_CHANNEL     = 14.3
+export TOP_BANK_GAP          = 0.27
 export TOP_MIDDLE_CHANNEL    = 32
 export TOP_SPINE_GAP         = 12
 export TOP_EAST_END          = 24
@@ -80,3 +87,22 @@ export POST_FLOORPLAN_TCL    = $(TOP_FLOW_DIR)/../dedup_port/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/../dedup_port/scan_stitch.tcl
 export SCAN_CHAINS = clk_core:scan_in[16]:scan_out[16] clk_core:scan_in[17]:scan_out[17] \
   clk_core:scan_in[18]:scan_out[18] clk_core:scan_in[19]:scan_out[19] hclk:scan_in[20]:scan_out[20]
+
+# Timing repair after the tree and on the global routes
+# The top repairs hold with 15 ps in hand for the routed wires at both corners.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+export TOP_SDC_FILE       = $(TOP_SDC)
+
+# Routing
+# The stock global route loads a copy of the constraints read before the tree counted, so its hook reads
+# them again with the tree built, as sign-off does. Its own repair of design rules buffered about 10,000
+# nets into and over the blocks for sharper edges, which no limit asks for, and put the top over its cell
+# ceiling, so it is skipped and the hook after global routing repairs timing alone.
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/post_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# GDS
+# The partitions' layout comes from their routed GDS. The banks have an abstract and no layout in the kit.
+export GDS_ALLOW_EMPTY = fakeram_256x128

@@ -11,7 +11,7 @@ read_db $::env(TREE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 source [file dirname [info script]]/rc.tcl
-set_wire_rc -clock -layer M5
+source $::env(WIRE_ESTIMATE_TCL)
 
 # Balance at nominal delays
 # The leaf window is a nominal figure, so the derates come off here and go back on for the summary.

@@ -123,10 +123,12 @@ set channel [to_dbu $::env(TOP_PARTITION_CHANNEL)]
 set port_pitch [snap_down [expr {$port_width + $channel}] $port_grid]
 set port_row_length [expr {($ports_per_row - 1) * $port_pitch + $port_width}]
 
-# Size a slice: bank A, the slice channel, bank B, and the next slice abutting
+# Size a slice: bank A, the slice channel, bank B, and a gap to the next slice
+# Banks whose edges stand closer than the M4 spacing break it between their obstructions, so the gap is
+# kept wide, and too narrow for a row.
 set channel_start [snap_up $bank_width $site_width]
 set bank_b_offset [expr {$channel_start + [snap_up [to_dbu $::env(TOP_SLICE_CHANNEL)] $site_width]}]
-set slice_pitch [snap_up [expr {$bank_b_offset + $bank_width}] $site_width]
+set slice_pitch [snap_up [expr {$bank_b_offset + $bank_width + [to_dbu $::env(TOP_BANK_GAP)]}] $site_width]
 set spine_length [expr {$north_slices * $slice_pitch}]
 
 # Fit the spine and the east end beside it within the partition rows' width,

@@ -29,7 +29,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Bank rails from the M5 straps
-define_pdn_grid -name banks -macro -cells $::env(TOP_BANK_MASTER) -voltage_domains CORE -halo {0 0 0 0}
+# The core rails stop two sites short of a bank's sides, as the rows do.
+define_pdn_grid -name banks -macro -cells $::env(TOP_BANK_MASTER) -voltage_domains CORE -halo {0.108 0 0.108 0}
 add_pdn_connect -grid banks -layers {M4 M5}
 
 # Partition straps from the M7 straps

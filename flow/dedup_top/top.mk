@@ -5,12 +5,16 @@ TOP_BUILD    ?= build/flow-top
 THREADS      ?= 4
 
 # Inputs from synthesis and the partition flow
-TOP_NETLIST        ?= build/flow/dedup_top/synth/dedup_top.v
-TOP_SDC            ?= constraints/dedup_top.sdc
-PORT_VIEW_LEF      ?= build/flow/dedup_port/dedup_port.lef
-PORT_VIEW_LIB      ?= build/flow/dedup_port/dedup_port_slow.lib
-PORT_VIEW_LIB_FAST ?= build/flow/dedup_port/dedup_port_fast.lib
-PORT_VIEW_GDS      ?=
+# The top is laid out around the routed partition: its abstract, its timing views written from the extracted
+# wires, and its GDS, which the route stage of the partition makes.
+TOP_NETLIST       ?= build/flow/dedup_top/synth/dedup_top.v
+TOP_SDC           ?= constraints/dedup_top.sdc
+TOP_SHIFT_SDC     ?= constraints/dedup_top_shift.sdc
+TOP_PORT_DIR      ?= build/flow/dedup_port/routed
+TOP_PORT_LEF      ?= $(TOP_PORT_DIR)/dedup_port.lef
+TOP_PORT_LIB      ?= $(TOP_PORT_DIR)/dedup_port_slow.lib
+TOP_PORT_LIB_FAST ?= $(TOP_PORT_DIR)/dedup_port_fast.lib
+TOP_PORT_GDS      ?= $(TOP_PORT_DIR)/dedup_port.gds
 
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/dedup_top/base
 TOP_IMAGE   ?= doc/img/dedup_top_floorplan.png
@@ -22,10 +26,10 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
 	TOP_SDC=$(abspath $(TOP_SDC)) \
-	PORT_VIEW_LEF=$(abspath $(PORT_VIEW_LEF)) \
-	PORT_VIEW_LIB=$(abspath $(PORT_VIEW_LIB)) \
-	PORT_VIEW_LIB_FAST=$(abspath $(PORT_VIEW_LIB_FAST)) \
-	PORT_VIEW_GDS=$(if $(PORT_VIEW_GDS),$(abspath $(PORT_VIEW_GDS)))
+	PORT_VIEW_LEF=$(abspath $(TOP_PORT_LEF)) \
+	PORT_VIEW_LIB=$(abspath $(TOP_PORT_LIB)) \
+	PORT_VIEW_LIB_FAST=$(abspath $(TOP_PORT_LIB_FAST)) \
+	PORT_VIEW_GDS=$(abspath $(TOP_PORT_GDS))
 
 # Rewrite a stage's checksum file only when its inputs' content changes
 define top-checksum
@@ -41,8 +45,8 @@ top-log-tail = || { tail -n 40 $(1); false; }
 top-always:
 
 # Floorplan: netlist into the database, die, blocks, taps and grid
-$(TOP_BUILD)/floorplan.sha256: $(TOP_NETLIST) $(PORT_VIEW_LEF) $(PORT_VIEW_LIB) $(PORT_VIEW_LIB_FAST) top-always
-	$(call top-checksum,$(TOP_NETLIST) $(TOP_SDC) $(PORT_VIEW_LEF) $(PORT_VIEW_LIB) $(PORT_VIEW_LIB_FAST) \
+$(TOP_BUILD)/floorplan.sha256: $(TOP_NETLIST) $(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_PORT_LIB_FAST) top-always
+	$(call top-checksum,$(TOP_NETLIST) $(TOP_SDC) $(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_PORT_LIB_FAST) \
 	  $(addprefix $(TOP_FLOW_DIR)/,config.mk floorplan.tcl tapcell.tcl pdn.tcl rc.tcl ../dedup_port/scan_swap.tcl))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha256
@@ -69,7 +73,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place.sha256
 
 # Placed timing at the slow corner, with the partitions by their slow view
 TOP_SLOW_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)) \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(PORT_VIEW_LIB)
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(TOP_PORT_LIB)
+TOP_FAST_LIBS = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_FF_nldm_2*.lib*))) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(TOP_PORT_LIB_FAST)
 
 $(TOP_BUILD)/timing/timing_summary.txt: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_FLOW_DIR)/report_timing.tcl \
 	  $(TOP_FLOW_DIR)/../dedup_port/report_timing.tcl
@@ -89,27 +95,28 @@ $(TOP_IMAGE): $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/image.tcl
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen \
 	TOP_IMAGE_DEF=$(TOP_RESULTS)/3_place.def \
-	TOP_IMAGE_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) $(PORT_VIEW_LEF)" \
+	TOP_IMAGE_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) $(TOP_PORT_LEF)" \
 	TOP_IMAGE=$@ \
 	openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW_DIR)/image.tcl > $(TOP_BUILD)/image.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/image.log)
 
 image-top: $(TOP_IMAGE)
 
 # Clock tree: trunk, hub gates, branch trees and their padding
-# The tree is balanced against the partition's clock-tree view where the partition flow has written one, since
-# the placed view carries no clock latency. The stage times the top with that view alone, copied beside the
-# tree because the partition flow can rewrite it at any time.
-PORT_TREE_LIB ?= $(firstword $(wildcard build/flow/dedup_port/routed/dedup_port_slow.lib) $(PORT_VIEW_LIB))
+# The tree is balanced against the routed partition's slow view, whose arcs carry the partition's own tree.
+# The stage times the top with that view, copied beside the tree because the partition flow can rewrite it
+# at any time.
+PORT_TREE_LIB ?= $(TOP_PORT_LIB)
 TREE_LIMITS   := $(TOP_FLOW_DIR)/clock_limits.tcl
+TOP_TREE_ODB  := $(TOP_RESULTS)/4_2_cts_balanced.odb
 TOP_CTS_ODB   := $(TOP_RESULTS)/4_cts.odb
 TOP_CTS_VIEW  := $(TOP_RESULTS)/4_cts_dedup_port_slow.lib
-TOP_TREE_LIBS  = $(filter-out $(PORT_VIEW_LIB),$(TOP_SLOW_LIBS)) $(TOP_CTS_VIEW)
+TOP_TREE_LIBS  = $(filter-out $(TOP_PORT_LIB),$(TOP_SLOW_LIBS)) $(TOP_CTS_VIEW)
 
 $(TOP_BUILD)/cts.sha256: $(TOP_RESULTS)/3_place.odb top-always
 	$(call top-checksum,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(PORT_TREE_LIB) $(TREE_LIMITS) \
-	  tools/trunk_layers.tcl $(addprefix $(TOP_FLOW_DIR)/,cts.tcl cts_balance.tcl clock_leaves.tcl rc.tcl))
+	  tools/trunk_layers.tcl tools/wire_estimate.tcl $(addprefix $(TOP_FLOW_DIR)/,cts.tcl cts_balance.tcl clock_leaves.tcl rc.tcl))
 
-$(TOP_CTS_ODB): $(TOP_BUILD)/cts.sha256
+$(TOP_TREE_ODB): $(TOP_BUILD)/cts.sha256
 	@echo "cts-top: trunk, hub gates, branch trees and padding, balanced with $(PORT_TREE_LIB)"
 	@cp $(PORT_TREE_LIB) $(TOP_CTS_VIEW)
 	@$(call layout_script,$(TOP_FLOW_DIR)/cts.tcl,$(TOP_BUILD)/cts.log,\
@@ -119,8 +126,28 @@ $(TOP_CTS_ODB): $(TOP_BUILD)/cts.sha256
 	@$(call layout_script,$(TOP_FLOW_DIR)/cts_balance.tcl,$(TOP_BUILD)/cts_balance.log,\
 	  TREE_ODB=$(TOP_RESULTS)/4_1_cts_tree.odb TIMING_SDC=$(TOP_SDC) SLOW_LIBS="$(TOP_TREE_LIBS)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_TREE_LIB=$(TOP_CTS_VIEW) CLOCK_LIMITS=$(TREE_LIMITS) \
-	  CTS_ODB=$@ CTS_DEF=$(TOP_RESULTS)/4_cts.def)
+	  WIRE_ESTIMATE_TCL=tools/wire_estimate.tcl \
+	  CTS_ODB=$@ CTS_DEF=$(TOP_RESULTS)/4_2_cts_balanced.def)
 	@grep -h "^cts: " $(TOP_BUILD)/cts.log $(TOP_BUILD)/cts_balance.log | sed 's/^cts: /cts-top: /'
+
+# Repair setup and hold at both corners against the constraints read with the tree built
+# The stock flow's global route loads 4_cts.odb with 4_cts.sdc, a copy of the constraints that its hook reads
+# again once the tree counts.
+TOP_SETUP_MARGIN ?= 0
+TOP_HOLD_MARGIN  ?= 15
+
+$(TOP_BUILD)/repair.sha256: $(TOP_TREE_ODB) top-always
+	$(call top-checksum,$(TOP_TREE_ODB) $(TOP_SDC) $(TOP_PORT_LIB_FAST) tools/wire_estimate.tcl $(addprefix $(TOP_FLOW_DIR)/,repair.tcl rc.tcl))
+
+$(TOP_CTS_ODB): $(TOP_BUILD)/repair.sha256
+	@echo "repair-top: setup and hold repair after the tree at both corners, hold margin $(TOP_HOLD_MARGIN) ps"
+	@$(call layout_script,$(TOP_FLOW_DIR)/repair.tcl,$(TOP_BUILD)/repair.log,\
+	  TREE_ODB=$(TOP_TREE_ODB) TIMING_SDC=$(TOP_SDC) SLOW_LIBS="$(TOP_TREE_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  WIRE_ESTIMATE_TCL=tools/wire_estimate.tcl \
+	  REPAIRED_ODB=$@)
+	@cp $(TOP_SDC) $(TOP_RESULTS)/4_cts.sdc
+	@grep -h "^repair: " $(TOP_BUILD)/repair.log | sed 's/^repair: /repair-top: /'
 
 cts-top: $(TOP_CTS_ODB)
 
@@ -128,6 +155,7 @@ cts-top: $(TOP_CTS_ODB)
 CLOCK_ODB    ?= $(TOP_CTS_ODB)
 CLOCK_LIMITS ?= $(TREE_LIMITS)
 CLOCK_REPORT ?= $(TOP_BUILD)/clock/clock_report.txt
+CLOCK_SPEF   ?=
 
 clock-report-top: $(CLOCK_ODB)
 	@echo "clock-report-top: $(CLOCK_ODB) against $(CLOCK_LIMITS)"
@@ -135,5 +163,96 @@ clock-report-top: $(CLOCK_ODB)
 	@$(call layout_script,scripts/clock_report.tcl,$(basename $(CLOCK_REPORT)).log,\
 	  CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(TOP_SDC) CLOCK_LIBS="$(TOP_TREE_LIBS)" CLOCK_LIMITS=$(CLOCK_LIMITS) \
 	  CLOCK_RC=$(TOP_FLOW_DIR)/rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_VIEW_LIB=$(TOP_CTS_VIEW) \
-	  CLOCK_REPORT=$(CLOCK_REPORT))
+	  CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_SPEF=$(CLOCK_SPEF) WIRE_ESTIMATE_TCL=tools/wire_estimate.tcl)
 	@sed 's/^/clock-report-top: /' $(CLOCK_REPORT)
+
+# Global route, with the stock flow's repair on its wires and antenna repair
+.PHONY: grt-top route-top finish-top views-top image-routed-top
+$(TOP_BUILD)/grt.sha256: $(TOP_CTS_ODB) top-always
+	$(call top-checksum,$(TOP_CTS_ODB) $(TOP_SDC) $(addprefix $(TOP_FLOW_DIR)/,config.mk pre_grt.tcl post_grt.tcl summary.tcl))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt.sha256
+	@echo "grt-top: global route, repair on its wires and antenna repair"
+	@$(TOP_FLOW) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/grt.log)
+	@grep -h "^grt: " $(TOP_BUILD)/grt.log | sed 's/^grt: /grt-top: /'
+	@$(call route_overflow,$(TOP_BUILD)/grt.log,grt-top)
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed route, antenna repair and filler cells
+$(TOP_BUILD)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb top-always
+	$(call top-checksum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/config.mk)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.sha256
+	@echo "route-top: detailed route, antenna repair and filler cells"
+	@$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
+	  $(call top-log-tail,$(TOP_BUILD)/route.log)
+	@$(call router_violations,$(TOP_BUILD)/route.log,route-top)
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+# Final database, GDS with the partitions' layout merged in, routed DEF, extraction and timing at both corners
+TOP_ROUTED     := $(TOP_BUILD)/routed
+TOP_FINAL_ODB  := $(TOP_RESULTS)/6_final.odb
+TOP_ROUTED_DEF := $(TOP_ROUTED)/dedup_top.def
+TOP_ROUTED_GDS := $(TOP_ROUTED)/dedup_top.gds
+TOP_ROUTED_V   := $(TOP_ROUTED)/dedup_top.v
+TOP_SPEF       := $(TOP_ROUTED)/dedup_top.spef
+
+$(TOP_BUILD)/finish.sha256: $(TOP_RESULTS)/5_route.odb $(TOP_PORT_GDS) top-always
+	$(call top-checksum,$(TOP_RESULTS)/5_route.odb $(TOP_PORT_GDS) $(TOP_SDC) \
+	  $(addprefix $(TOP_FLOW_DIR)/,config.mk report_routed.tcl summary.tcl export.tcl))
+
+$(TOP_FINAL_ODB) $(TOP_ROUTED_DEF) $(TOP_ROUTED_GDS) $(TOP_ROUTED_V) $(TOP_SPEF) &: $(TOP_BUILD)/finish.sha256
+	@echo "finish-top: final database and GDS with the partitions and banks"
+	@$(TOP_FLOW) do-finish do-gds > $(TOP_BUILD)/finish.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/finish.log)
+	@mkdir -p $(TOP_ROUTED)
+	@cp $(TOP_RESULTS)/6_final.gds $(TOP_ROUTED_GDS)
+	@$(call layout_script,$(TOP_FLOW_DIR)/export.tcl,$(TOP_ROUTED)/export.log,\
+	  FINAL_ODB=$(TOP_FINAL_ODB) FINAL_DEF=$(TOP_ROUTED_DEF) FINAL_NETLIST=$(TOP_ROUTED_V))
+	@echo "finish-top: extraction and timing at both corners"
+	@$(call layout_script,$(TOP_FLOW_DIR)/report_routed.tcl,$(TOP_ROUTED)/timing.log,\
+	  ROUTED_ODB=$(TOP_FINAL_ODB) TIMING_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_ROUTED) SPEF=$(TOP_SPEF) \
+	  SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)")
+	@sed 's/^/finish-top: /' $(TOP_ROUTED)/timing_summary.txt
+
+finish-top: $(TOP_ROUTED_DEF) $(TOP_ROUTED_GDS)
+
+# Hand-off views of the top: abstract and one timing view a corner, each corner in a session of its own from
+# the constraints without their driving cell, and the routed netlist, SPEF, GDS and both modes' constraints
+TOP_VIEWS_DIR := $(TOP_BUILD)/views
+TOP_TYPICAL_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(TOP_PORT_DIR)/dedup_port_typical.lib
+top_view = $(call layout_script,flow/dedup_port/views.tcl,$(TOP_VIEWS_DIR)/$(1).log,\
+  VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(TOP_FINAL_ODB) VIEW_SDC=$(TOP_VIEWS_DIR)/dedup_top_view.sdc \
+  VIEW_CLOCK_TREE=1 VIEW_CELL=dedup_top VIEW_SPEF=$(TOP_SPEF) VIEW_LIB=$(TOP_VIEWS_DIR)/dedup_top_$(1).lib $(3))
+
+$(TOP_BUILD)/views.sha256: $(TOP_FINAL_ODB) $(TOP_SPEF) top-always
+	$(call top-checksum,$(TOP_FINAL_ODB) $(TOP_SPEF) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/dedup_port/views.tcl)
+
+$(TOP_VIEWS_DIR)/dedup_top.lef: $(TOP_BUILD)/views.sha256
+	@echo "views-top: abstract and timing views of the routed top, one corner a session"
+	@mkdir -p $(TOP_VIEWS_DIR)
+	@grep -v '^[[:space:]]*set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS_DIR)/dedup_top_view.sdc
+	@$(call top_view,slow,$(TOP_SLOW_LIBS),VIEW_LEF=$@)
+	@$(call top_view,typical,$(TOP_TYPICAL_LIBS))
+	@$(call top_view,fast,$(TOP_FAST_LIBS))
+	@cp $(TOP_ROUTED_GDS) $(TOP_ROUTED_V) $(TOP_SPEF) $(TOP_VIEWS_DIR)/
+	@cp $(TOP_SDC) $(TOP_VIEWS_DIR)/dedup_top_func.sdc
+	@cp $(TOP_SHIFT_SDC) $(TOP_VIEWS_DIR)/dedup_top_shift.sdc
+	@grep -h "^views: " $(addprefix $(TOP_VIEWS_DIR)/,slow.log typical.log fast.log) | sed 's/^views: /views-top: /'
+
+views-top: $(TOP_VIEWS_DIR)/dedup_top.lef
+
+# Picture of the routed top
+TOP_ROUTED_IMAGE ?= doc/img/dedup_top_routed.png
+$(TOP_ROUTED_IMAGE): $(TOP_ROUTED_DEF) $(TOP_FLOW_DIR)/image.tcl
+	@echo "image-routed-top: $@"
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen \
+	TOP_IMAGE_DEF=$(TOP_ROUTED_DEF) \
+	TOP_IMAGE_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) $(TOP_PORT_LEF)" \
+	TOP_IMAGE=$@ \
+	openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW_DIR)/image.tcl > $(TOP_BUILD)/image_routed.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/image_routed.log)
+
+image-routed-top: $(TOP_ROUTED_IMAGE)

@@ -1,0 +1,15 @@
+# After global routing
+
+# Repair setup and hold on the global routes, then route the changed nets again
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Report slack at each corner on the global routes
+source [file join [file dirname [info script]] summary.tcl]
+foreach line [top_summary $::env(CORNERS)] {
+  puts "grt: $line"
+}
