@@ -39,7 +39,7 @@ SCAN_TOP_MODELS = $(SCAN_MODELS) tb/models/fakeram_256x128.v
 SCAN_TOP_OUT ?= $(DFT)/top/bench
 
 # Write the top's netlist from a copy of its placed or final database
-$(SCAN_TOP_NETLIST): $(SCAN_TOP_ODB)
+$(SCAN_TOP_NETLIST): $(SCAN_TOP_ODB) $(PORT_SCRIPTS)/export_netlist.tcl
 	@echo "scan-top: netlist of $(SCAN_TOP_ODB)"
 	@mkdir -p $(@D)
 	@cp $(SCAN_TOP_ODB) $(@D)/placed.odb
