@@ -38,7 +38,7 @@ $(FLAT)/%/summary.txt: scripts/flat_timing.tcl FORCE
 	  FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_PORTS="$(FLAT_PORTS)" \
 	  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_DIR=$(@D))
 	@$(call unmatched_constraints,$(@D)/timing.log) || { rm -f $@; false; }
-	@grep -h "^flat: .*\(unannotated\|PASS\| all \)" $(@D)/timing.log | sed 's/^flat: /flat-timing: /'
+	@grep -h "^flat: .*\(unannotated\|PASS\| all \|gate enables\)" $(@D)/timing.log | sed 's/^flat: /flat-timing: /'
 
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/summary.txt)
 

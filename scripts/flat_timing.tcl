@@ -230,6 +230,21 @@ foreach delay {max min} {
 }
 close $summary
 
+# Report the regional gates' enables, which no exception covers
+set enables [get_pins -quiet u_hub/*/u_icg/ENA]
+if {[llength $enables] != 11} {
+  fail "$session finds [llength $enables] gate enables, not 11"
+}
+foreach delay {max min} {
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  set path [lindex [find_timing_paths -path_delay $delay -to $enables -sort_by_slack] 0]
+  if {$path eq ""} {
+    fail "$session has no $check path to a gate enable"
+  }
+  puts [format "flat: %s gate enables, worst %s slack %.1f ps at %s" $session $check [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
 # Write the worst paths of each check
 foreach delay {max min} {
   set check [expr {$delay eq "max" ? "setup" : "hold"}]

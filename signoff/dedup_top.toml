@@ -1,6 +1,9 @@
 include = "signoff/dedup_top.limits.toml"
 design = "designs/dedup_top.json"
 
+# The top's timing audit walks about 2,700 ports and their exceptions in one thread
+patience = 3
+
 [files]
 synth = "build/flow/dedup_top/synth/dedup_top.v"
 def = "build/flow-top/routed/dedup_top.def"
@@ -50,3 +53,14 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_verdict_data[30]", "m_verdict_data[31]"]
+reason = "the verdict word's two top bits are reserved and always 0 (Dhaulagiri-DEDUP interface, Verdict port)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every register access is a 32-bit word access, so the byte address bits are not read, and a SEQ transfer is served like a NONSEQ one, so only htrans[1] is read (Dhaulagiri-DEDUP interface, Registers)"

@@ -1,11 +1,18 @@
 # Placed timing at the slow corner
 
 # Load the slow corner alone, the placed design and its constraints
+# A routed design is timed with its tree and its extracted wires instead.
 foreach library $::env(SLOW_LIBS) { read_liberty $library }
 read_db $::env(PLACED_ODB)
+set routed [expr {[info exists ::env(ROUTED_SPEF)] && $::env(ROUTED_SPEF) ne ""}]
+set ::clock_tree_built $routed
 read_sdc $::env(TIMING_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(ROUTED_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Sum setup slack by path group
 # Each clock's group holds its register paths; bounded crossings and resets form groups of their own.

@@ -48,6 +48,7 @@ export TOP_EAST_PATTERN = ^u_(regs|output)\W
 export TOP_PARTITION_CHANNEL = 12
 export TOP_SLICE_CHANNEL     = 14.3
 export TOP_BANK_GAP          = 0.27
+export TOP_PORT_STRIP        = 4.32
 export TOP_MIDDLE_CHANNEL    = 32
 export TOP_SPINE_GAP         = 12
 export TOP_EAST_END          = 24
@@ -65,9 +66,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The stream ports run straight into the partitions across a margin without
-# rows, so port buffers would land far away and double back.
-export DONT_BUFFER_PORTS     = 1
+# Every port gets a buffer, as sign-off asks. Those of the stream ports stand
+# in the port strips between the die edge and the partitions.
 export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
 

@@ -137,8 +137,11 @@ source $::env(TRUNK_LAYERS_TCL)
 puts "cts: trunk of $trunk_buffers repeaters, nets [join $trunk_nets {, }] with the clk_trunk rule, $hub_net at the hub"
 
 # Lead each partition branch out of the hub
-# A repeater at the edge of the middle channel drives the run over the bank row, and a second one in the spine
-# gap drives the partition's pin.
+# A repeater at the hub drives the run along the middle channel, one at its edge the run over the bank row, and
+# one in the spine gap the partition's pin. The two long runs are held to M5 to M7, where the router takes the
+# tree above its leaves, so that their estimates match the routed wires. Pads go in between the gate and the
+# repeater at the hub, and leave the long runs as they are.
+set branch_nets {}
 for {set port 0} {$port < 8} {incr port} {
   set pin [[$block findInst u_port$port] findITerm clk_core]
   set box [$pin getBBox]
@@ -149,9 +152,15 @@ for {set port 0} {$port < 8} {incr port} {
   set edge_y [expr {$north ? $channel_top - 2 * $dbu : $channel_bottom + 2 * $dbu}]
   set last [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_port$port/clk_core] \
     -location [list [um $pin_x] [um $gap_y]] -buffer_name clk_port${port}_pin -net_name clk_port${port}_pin]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [[db_inst $last] getName]/A] \
-    -location [list [um $pin_x] [um $edge_y]] -buffer_name clk_port${port}_edge -net_name clk_port${port}_edge
+  set edge [db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [[db_inst $last] getName]/A] \
+    -location [list [um $pin_x] [um $edge_y]] -buffer_name clk_port${port}_edge -net_name clk_port${port}_edge]]
+  lassign [[dict get $gates port$port] getLocation] gate_x gate_y
+  set lead [db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [$edge getName]/A] \
+    -location [list [um $gate_x] [um [expr {$row_y + ($north ? 1 : -1) * [[$trunk_row getBBox] dy]}]]] \
+    -buffer_name clk_port${port}_lead -net_name clk_port${port}_lead]]
+  lappend branch_nets [[[$lead findITerm Y] getNet] getName] [[[$edge findITerm Y] getNet] getName]
 }
+source $::env(TRUNK_LAYERS_TCL)
 
 # Take the banks off the ring branches until the tree is built
 # The tree builder would put them on a macro tree of their own, clocked well ahead of the ring's flops.
@@ -175,6 +184,21 @@ foreach branch {lookup ring_north ring_south} {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -apply_ndr none
 estimate_parasitics -placement
+
+# Buffer each receive clock at its port, and give hclk a tree of its own
+# A receive clock has one sink at the top, its partition's pin, and the gate at that pin starts the partition's
+# own tree. hclk reaches the bus registers at the east end.
+set core [$block getCoreArea]
+for {set port 0} {$port < 8} {incr port} {
+  set box [[$block findBTerm clk_rx$port] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_port$port/clk_rx] -location [list [um $x] [um $y]] \
+    -buffer_name clk_rx${port}_port -net_name clk_rx${port}_port
+}
+clock_tree_synthesis -clk_nets hclk -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} -root_buf BUFx8_ASAP7_75t_R \
+  -apply_ndr none
+puts "cts: receive clocks buffered at their ports, hclk tree built"
 
 # Hang each bank two levels above the nearest leaf buffer of its ring, through a buffer of its own
 # On a leaf net a bank's clock pin slowed the edge at the flops beside it. The bank's buffer stands in the slice

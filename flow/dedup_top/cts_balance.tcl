@@ -58,33 +58,6 @@ foreach branch {ring_north ring_south} {
   }
 }
 
-# Give a branch's nominal leaf window in ps
-# A partition's leaves trail its pin by the view's latency, or by the budget where the view has none.
-proc leaf_window {root {kind all}} {
-  set early ""
-  set late ""
-  foreach leaf [clock_leaves $root] {
-    set inst [$leaf getInst]
-    if {$kind eq "registers" && [[$inst getMaster] getName] eq "fakeram_256x128"} {
-      continue
-    }
-    set early_arrival [rise_arrival $leaf min]
-    set late_arrival [rise_arrival $leaf max]
-    if {[[$inst getMaster] getName] eq "dedup_port"} {
-      set slew [get_property [get_pins [pin_name $leaf]] slew_max_rise]
-      set own [view_tree_latency $::env(PORT_TREE_LIB) clk_core $slew]
-      if {$own <= 0} {
-        set own $::limit(partition_tree)
-      }
-      set early_arrival [expr {$early_arrival + $own}]
-      set late_arrival [expr {$late_arrival + $own}]
-    }
-    if {$early eq "" || $early_arrival < $early} { set early $early_arrival }
-    if {$late eq "" || $late_arrival > $late} { set late $late_arrival }
-  }
-  list $early $late
-}
-
 # Report the tree before balancing
 foreach branch [dict keys $gates] {
   set inst [dict get $gates $branch]

@@ -141,11 +141,13 @@ set spine_x [snap_down [expr {min($spare / 2, $spare - $east_end)}] $site_width]
 set port_x [snap_down [expr {($core_width - $port_row_length) / 2}] $site_width]
 
 # Stack the rows from south to north
+# A strip of rows along the north and south edges holds the buffers of the stream ports.
 set gap [to_dbu $::env(TOP_SPINE_GAP)]
-set south_bank_y [snap_up [expr {$port_height + $gap}] $row_height]
+set strip [snap_up [to_dbu $::env(TOP_PORT_STRIP)] $row_height]
+set south_bank_y [snap_up [expr {$strip + $port_height + $gap}] $row_height]
 set north_bank_y [snap_up [expr {$south_bank_y + $bank_height + [to_dbu $::env(TOP_MIDDLE_CHANNEL)]}] $row_height]
 set north_port_y [snap_up [expr {$north_bank_y + $bank_height + $gap}] $row_height]
-set core_height [snap_up [expr {$north_port_y + $port_height}] $row_height]
+set core_height [snap_up [expr {$north_port_y + $port_height + $strip}] $row_height]
 
 # Add the margin between core and die
 set margin_x [snap_up [to_dbu $::env(TOP_CORE_MARGIN)] $site_width]
@@ -172,7 +174,7 @@ if {[$core xMin] != $margin_x || [$core yMin] != $margin_y || [$core dx] < $core
 dict for {number inst} $ports {
   set north [expr {$number < $ports_per_row}]
   set x [expr {$margin_x + $port_x + ($number % $ports_per_row) * $port_pitch}]
-  set y [expr {$margin_y + ($north ? $north_port_y : 0)}]
+  set y [expr {$margin_y + ($north ? $north_port_y : $strip)}]
   set flip_x [expr {$north ? $spine_pins_up : !$spine_pins_up}]
   place_macro -macro_name [$inst getName] -location [list [to_um $x] [to_um $y]] \
     -orientation [orientation $flip_x 0]

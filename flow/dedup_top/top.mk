@@ -179,15 +179,26 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt.sha256
 
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
-# Detailed route, antenna repair and filler cells
+# Detailed route, antenna repair and filler cells, then a trim of the tree on the extracted wires
+# The trim swaps the threshold voltage of a branch's pads where its leaves lie within ECO_MARGIN of an edge of the
+# leaf window. The balance works from estimates, which put the routed branches up to about 5 ps off.
+ECO_MARGIN ?= 3
+
 $(TOP_BUILD)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb top-always
-	$(call top-checksum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/config.mk)
+	$(call top-checksum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/eco_clock.tcl \
+	  $(TOP_FLOW_DIR)/clock_leaves.tcl $(TREE_LIMITS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.sha256
 	@echo "route-top: detailed route, antenna repair and filler cells"
-	@$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
+	@$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
 	  $(call top-log-tail,$(TOP_BUILD)/route.log)
 	@$(call router_violations,$(TOP_BUILD)/route.log,route-top)
+	@echo "route-top: trim of the clock branches on the extracted wires"
+	@$(call layout_script,$(TOP_FLOW_DIR)/eco_clock.tcl,$(TOP_BUILD)/eco_clock.log,\
+	  ROUTED_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_ODB=$@ TIMING_SDC=$(TOP_SDC) SLOW_LIBS="$(TOP_TREE_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_TREE_LIB=$(TOP_CTS_VIEW) CLOCK_LIMITS=$(TREE_LIMITS) \
+	  ECO_MARGIN=$(ECO_MARGIN))
+	@grep -h "^eco: " $(TOP_BUILD)/eco_clock.log | sed 's/^eco: /route-top: /'
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
@@ -256,3 +267,14 @@ $(TOP_ROUTED_IMAGE): $(TOP_ROUTED_DEF) $(TOP_FLOW_DIR)/image.tcl
 	openroad -no_init -threads $(THREADS) -exit $(TOP_FLOW_DIR)/image.tcl > $(TOP_BUILD)/image_routed.log 2>&1 $(call top-log-tail,$(TOP_BUILD)/image_routed.log)
 
 image-routed-top: $(TOP_ROUTED_IMAGE)
+
+# Slow-corner timing of the routed top by path group, with the paths that the design review names
+.PHONY: paths-routed-top
+paths-routed-top: $(TOP_FINAL_ODB) $(TOP_SPEF)
+	@echo "paths-routed-top: slow-corner timing of the routed top"
+	@mkdir -p $(TOP_ROUTED)/paths
+	@$(call layout_script,$(TOP_FLOW_DIR)/report_timing.tcl,$(TOP_ROUTED)/paths/timing.log,\
+	  PLACED_ODB=$(TOP_FINAL_ODB) ROUTED_SPEF=$(TOP_SPEF) TIMING_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_ROUTED)/paths \
+	  SLOW_LIBS="$(TOP_SLOW_LIBS)" REPORT_GROUPS="clk_core hclk $(addprefix clk_rx,0 1 2 3 4 5 6 7) {path delay} asynchronous")
+	@sed 's/^/paths-routed-top: /' $(TOP_ROUTED)/paths/timing_summary.txt
+	@grep -h "^timing: flush\|^timing: worst" $(TOP_ROUTED)/paths/timing.log | sed 's/^timing: /paths-routed-top: /'
