@@ -8,8 +8,9 @@ whose test or run does not exist yet, or has not passed, says so in the
 last column and stays open.
 
 Testbench runs are named by their plusarg (``test=duplicates``). RTL
-assertions run in every testbench run. Every run named below passed at
-commit ``4dd8080``.
+assertions run in every testbench run. Every testbench run named below
+passed at commit ``4dd8080``. The layout runs name their run records, and
+the routed figures come from commit ``6a3ad13``.
 
 .. list-table::
    :header-rows: 1
@@ -39,20 +40,24 @@ commit ``4dd8080``.
      - high
      - Only the gates are early; every ungated flop hangs on a branch
        balanced into the leaf window.
-     - Top clock-tree run (run record Top clock tree): the ungated
-       branch lands in the leaf window with the gated ones, and every
-       gate enable meets setup at SS by at least 122.5 ps with no
-       exception. Open: gating hold, and the fast corner.
+     - Routed top (run record Top routed to GDS at 840 ps): the ungated
+       branch lands inside the leaf window with
+       the gated ones. Flat timing of both levels with extracted wires
+       (run record Flat timing of the routed top): every gate enable
+       meets setup at SS by at least 144.0 ps and hold at FF by at
+       least 263.7 ps, with no exception.
    * - DR-3
      - A leaf window of 470 to 570 ps breaks the 590 ps insertion and
        100 ps skew limits once derates apply.
      - high
      - Nominal window 505 to 560 ps (specification, Clock trunk and
        gates).
-     - ``clock_report.tcl`` at SS with derates, the partitions' own
-       trees included: latest leaf 581.9 ps, skew 77.9 ps after common
-       path (run record Top clock tree, placement-based). Open: the same
-       after routing.
+     - Routed top with extracted wires at SS with derates:
+       ``clock_report.tcl`` gives the latest leaf at 583.8 ps and 78.5 ps
+       of skew after the common path, with leaves at 512.0 to 556.0 ps
+       nominal (run record Top routed to GDS at 840 ps); flat timing of
+       both levels gives 583.8 ps and 84.6 ps over all 6,145 leaves
+       (run record Flat timing of the routed top).
    * - DR-4
      - Partition register to arbiter across 170 um plus an 8-way grant
        and select does not fit one cycle.
@@ -62,8 +67,9 @@ commit ``4dd8080``.
      - Assertion in the landing registers that no entry is granted twice
        (every run). Placed timing at SS with ideal clocks (run record Top
        placement at 840 ps): partition to landing +150.4 ps, landing to
-       arbiter +107.0 ps. Open: the same paths with the clock tree's
-       skew.
+       arbiter +107.0 ps. Routed top with its tree and extracted wires
+       (``make paths-routed-top``, run record Top routed to GDS at
+       840 ps): +146.1 ps and +44.3 ps.
    * - DR-5
      - A reset of one FIFO side alone leaves the other side with stale
        pointers and replays old signatures.
@@ -110,7 +116,8 @@ commit ``4dd8080``.
        LVT.
      - Placed timing at SS with ideal clocks (run record Top placement
        at 840 ps): worst hit OR to a bank's ``we_in`` +178.4 ps over all
-       20 banks. Open: the same after the clock tree.
+       20 banks. Routed top with its tree and extracted wires
+       (``make paths-routed-top``): +134.3 ps.
    * - DR-11
      - Stalling the receive copy is normal operation, and ``tready`` had
        no output budget.
