@@ -11,6 +11,7 @@ FLAT_PORT_NETLIST ?= build/flow/dedup_port/orfs/results/asap7/dedup_port/base/6_
 FLAT_PORT_SPEF    ?= build/flow/dedup_port/routed/dedup_port.spef
 FLAT_PORTS        ?= 0 1 2 3 4 5 6 7
 FLAT_UNANNOTATED_LIMIT ?= 5
+FLAT_GATES        ?= 11
 
 # Libraries of each corner
 # The partition is timed from its own netlist, so its Liberty views stay out of these lists.
@@ -36,7 +37,7 @@ $(FLAT)/%/summary.txt: scripts/flat_timing.tcl FORCE
 	  FLAT_LIBS="$(FLAT_$(word 1,$(subst _, ,$*))_LIBS)" FLAT_SDC=$(FLAT_$(word 2,$(subst _, ,$*))_SDC) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_PORTS="$(FLAT_PORTS)" \
-	  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_DIR=$(@D))
+	  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_GATES=$(FLAT_GATES) FLAT_DIR=$(@D))
 	@$(call unmatched_constraints,$(@D)/timing.log) || { rm -f $@; false; }
 	@grep -h "^flat: .*\(unannotated\|PASS\| all \|gate enables\)" $(@D)/timing.log | sed 's/^flat: /flat-timing: /'
 
@@ -58,7 +59,7 @@ $(FLAT)/clocks/clock_report.txt: scripts/flat_clocks.tcl FORCE
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_PORTS="$(FLAT_PORTS)" \
 	  FLAT_CLOCK_LIMITS=$(FLAT_CLOCK_LIMITS) FLAT_RX_INSERTION=$(FLAT_RX_INSERTION) FLAT_RX_SKEW=$(FLAT_RX_SKEW) \
-	  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_DIR=$(@D) FLAT_REPORT=$@)
+	  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_GATES=$(FLAT_GATES) FLAT_DIR=$(@D) FLAT_REPORT=$@)
 	@$(call unmatched_constraints,$(@D)/clocks.log) || { rm -f $@; false; }
 	@sed 's/^/flat-clocks: /' $@
 

@@ -8,7 +8,7 @@ proc fail {text} {
 
 # Check the inputs
 foreach name {FLAT_CORNER FLAT_MODE FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PORT_NETLIST FLAT_PORT_SPEF
-    FLAT_PORTS FLAT_SDC FLAT_UNANNOTATED_LIMIT FLAT_DIR} {
+    FLAT_PORTS FLAT_SDC FLAT_UNANNOTATED_LIMIT FLAT_GATES FLAT_DIR} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
@@ -232,10 +232,10 @@ close $summary
 
 # Report the regional gates' enables, which no exception covers
 set enables [get_pins -quiet u_hub/*/u_icg/ENA]
-if {[llength $enables] != 11} {
-  fail "$session finds [llength $enables] gate enables, not 11"
+if {[llength $enables] != $::env(FLAT_GATES)} {
+  fail "$session finds [llength $enables] gate enables, not $::env(FLAT_GATES)"
 }
-foreach delay {max min} {
+foreach delay [expr {[llength $enables] ? {max min} : {}}] {
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
   set path [lindex [find_timing_paths -path_delay $delay -to $enables -sort_by_slack] 0]
   if {$path eq ""} {

@@ -122,7 +122,7 @@ def run_flat(tmp_path, files):
     settings = [f"{name}={value}" for name, value in files.items()]
     result = subprocess.run(
         ["make", "--no-print-directory", str(folder / "slow_func" / "summary.txt"), f"FLAT={folder}",
-         "FLAT_PORTS=0 1", "THREADS=2", *settings],
+         "FLAT_PORTS=0 1", "FLAT_GATES=0", "THREADS=2", *settings],
         cwd=ROOT, capture_output=True, text=True, timeout=300)
     log = folder / "slow_func" / "timing.log"
     output = result.stdout + result.stderr + (log.read_text() if log.exists() else "")
