@@ -77,7 +77,49 @@ workload run had gained two figures (``bench_load_start_ns`` and
 was mended by recording the figures and removing the row.
 
 The partition is tested where it stands, as ``u_port0`` to ``u_port7``
-of the top's bench. Its views at ``build/flow/dedup_port/routed/`` carry
-placement-based wire estimates, not the extracted parasitics, so the
-top's timing of paths into the partition is an estimate until the views
-are written from the extracted database.
+of the top's bench.
+
+Run after the hold repair of the stream inputs
+----------------------------------------------
+
+Commit ``0cd90af`` repairs the hold of the partition's stream inputs
+against its ``clk_rx`` pin and writes its views from the extracted SPEF.
+The partition was routed again from a clean build and signed off with
+``signoff run signoff/dedup_port.toml -j 4``. The first run failed only
+``record``, since the cell area had grown by 7.1% (2,870.8 to 3,074.1
+um2), the power by 3.5% and the wire length by 3.4%. The figures were
+recorded, and the second run passed:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dedup_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - After the input repair
+   * - setup slack, slow corner
+     - 129.5 ps
+     - 126.6 ps
+   * - hold slack, fast corner
+     - 19.0 ps
+     - 19.2 ps
+   * - static IR drop, limit 1.0%
+     - 0.09%
+     - 0.094% (VDD), 0.089% (VSS)
+   * - cell area
+     - 2,870.8 um2
+     - 3,074.1 um2
+   * - power over the workload, typical corner
+     - 1.52 mW
+     - 1.58 mW
+   * - hold asked at the stream pins by the views
+     - about 101 ps at SS
+     - at most -76 ps at SS, -31 ps at FF
+
+The routed cells are 21,625 with fill and taps aside, of which 3,296 are
+hold buffers. The views at ``build/flow/dedup_port/routed/`` now carry the
+extracted wires.

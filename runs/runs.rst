@@ -104,7 +104,99 @@ record on top.
      - -
      - -
      - -
+   * - ``dedup_port``, stream inputs repaired against the pin
+     - ``0cd90af``
+     - GDS, full sign-off
+     - 123.4 ps (126.6 ps)
+     - 0 (0)
+     - 19.4 ps (19.2 ps)
+     - 0
+     - 0
+     - 3,074 um2 at sign-off
+   * - ``dedup_top``, first route
+     - ``cc7b8c7*``
+     - GDS
+     - 19.4 ps
+     - 0
+     - -9.7 ps
+     - 0
+     - 6,228
+     - -
+   * - ``dedup_top``, banks apart, rows short of the banks
+     - ``cc7b8c7*``
+     - GDS
+     - 32.5 ps
+     - 0
+     - 9.9 ps
+     - 0
+     - 0
+     - -
+   * - ``dedup_top``, tree held, upper tree on M5 to M7
+     - ``cc7b8c7*``
+     - GDS
+     - 27.8 ps
+     - 0
+     - 13.3 ps
+     - 0
+     - 0
+     - -
+   * - ``dedup_top``, no design-rule repair on global routes
+     - ``cc7b8c7*``
+     - GDS
+     - 20.7 ps
+     - 0
+     - 3.2 ps
+     - 0
+     - 0
+     - -
+   * - ``dedup_top``, wires estimated by the extraction rules
+     - ``a04db76``
+     - GDS
+     - 12.5 ps
+     - 0
+     - 14.4 ps
+     - 0
+     - 0
+     - -
+   * - ``dedup_top``, port strips and port buffers
+     - ``a04db76*``
+     - GDS
+     - 8.0 ps
+     - 0
+     - 14.8 ps
+     - 0
+     - 0
+     - -
+   * - ``dedup_top``, lead repeaters on the port branches
+     - ``a04db76*``
+     - GDS
+     - 15.2 ps
+     - 0
+     - 12.0 ps
+     - 0
+     - 0
+     - -
+   * - ``dedup_top``, trim of the tree after routing
+     - ``a04db76*``
+     - GDS
+     - 18.3 ps
+     - 0
+     - 10.4 ps
+     - 0
+     - 0
+     - -
+   * - ``dedup_top``, ``hclk`` tree and receive clock buffers
+     - ``6a3ad13``
+     - GDS, full sign-off
+     - 5.9 ps (6.8 ps)
+     - 0 (0)
+     - 13.7 ps (13.5 ps)
+     - 0
+     - 0
+     - 4,817 um2 at sign-off
 
 The runs of the partition's first route are described in the run record
 *First route of the port partition*, the top's in *Top placement at 840
-ps* and *Top clock tree*.
+ps*, *Top clock tree* and *Top routed to GDS at 840 ps*. The top's runs
+from ``a04db76*`` were built in a second build folder
+(``TOP_BUILD=build/flow-top2``).
