@@ -33,7 +33,8 @@ Each view is written by a make target from the committed files.
      - ``views-top``
      - ``build/flow-top/views/dedup_top_func.sdc``,
        ``dedup_top_shift.sdc``
-   * - partition GDS, abstract, timing views, DEF and SPEF
+   * - partition GDS, abstract, timing views, netlist, DEF, SPEF and
+       constraints of both modes
      - ``routed-views-port``
      - ``build/flow/dedup_port/routed/``
 

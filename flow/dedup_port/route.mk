@@ -100,7 +100,19 @@ $(PORT_ROUTED_VIEWS) &: $(PORT)/stamps/routed-views
 	@grep -h "^views: " $(addprefix $(PORT_ROUTED)/views/,slow.log typical.log fast.log) \
 	  | sed 's/^views: /routed-views-port: /'
 
-routed-views-port: $(PORT_ROUTED_VIEWS)
+# Hand the routed netlist and the constraints of both modes over beside the views
+PORT_HANDOFF := $(PORT_ROUTED)/dedup_port.v $(PORT_ROUTED)/dedup_port_func.sdc $(PORT_ROUTED)/dedup_port_shift.sdc
+
+$(PORT_ROUTED)/dedup_port.v: $(PORT_FINAL_ODB)
+	@cp $(PORT_RESULTS)/6_final.v $@
+
+$(PORT_ROUTED)/dedup_port_func.sdc: $(PORT_SDC)
+	@cp $< $@
+
+$(PORT_ROUTED)/dedup_port_shift.sdc: constraints/dedup_port_shift.sdc
+	@cp $< $@
+
+routed-views-port: $(PORT_ROUTED_VIEWS) $(PORT_HANDOFF)
 
 # Draw the routed partition
 # OpenROAD draws it from the routed DEF. At 0.24 um a pixel the file stays under 200 KB.
