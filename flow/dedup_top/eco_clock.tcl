@@ -9,7 +9,9 @@ read_db $::env(ROUTED_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 source [file dirname [info script]]/rc.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+read_spef $::env(ECO_SPEF)
 
 # Measure at nominal delays, as the balance did
 unset_timing_derate

@@ -197,7 +197,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.sha256
 	@$(call layout_script,$(TOP_FLOW_DIR)/eco_clock.tcl,$(TOP_BUILD)/eco_clock.log,\
 	  ROUTED_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_ODB=$@ TIMING_SDC=$(TOP_SDC) SLOW_LIBS="$(TOP_TREE_LIBS)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_TREE_LIB=$(TOP_CTS_VIEW) CLOCK_LIMITS=$(TREE_LIMITS) \
-	  ECO_MARGIN=$(ECO_MARGIN))
+	  ECO_MARGIN=$(ECO_MARGIN) ECO_SPEF=$(TOP_BUILD)/eco_clock.spef)
 	@grep -h "^eco: " $(TOP_BUILD)/eco_clock.log | sed 's/^eco: /route-top: /'
 
 route-top: $(TOP_RESULTS)/5_route.odb
