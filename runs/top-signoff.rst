@@ -71,6 +71,36 @@ Main figures of the run:
    * - lookup rate of the workload run
      - 595.24 Mpps
 
+From a clean checkout
+---------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit ``5ed7b74`` built
+both levels from the RTL to GDS and views, ran the sign-off command on
+each and then every own check, in 55 minutes. Its summary:
+
+.. code-block:: text
+
+   signoff: signoff-port passed
+   signoff: signoff-top passed
+   signoff: clock-report-routed-top passed
+   signoff: flat-timing passed
+   signoff: flat-clocks passed
+   signoff: scan-port-routed passed
+   signoff: scan-top-routed passed
+   signoff: slvt passed
+   signoff: idle-power-routed passed
+   signoff: utilization passed
+   signoff: xcheck passed
+   signoff: both levels signed off, and every own check passed
+
+Both sign-off runs ended SIGNOFF PASS, the partition's with 27 checks and
+the top's with 30, its ``record`` check now comparing all 21 figures with
+the recorded ones. The top's figures came out equal to those above. The
+partition's routed slack at SS came out 0.7 ps better than in the build
+of ``0cd90af`` (124.1 against 123.4 ps), within the 2% that ``record``
+allows, since that build had floorplanned the partition before its
+constraints changed and kept the placement whose database was unchanged.
+
 Earlier runs
 ------------
 
