@@ -76,7 +76,7 @@ From a clean checkout
 
 ``make signoff THREADS=8`` in a fresh clone of commit ``5ed7b74`` built
 both levels from the RTL to GDS and views, ran the sign-off command on
-each and then every own check, in 55 minutes. Its summary:
+each and then every own check, in 53 minutes. Its summary:
 
 .. code-block:: text
 
