@@ -97,7 +97,8 @@
       "+test=hreset",
       "+test=backpressure",
       "+test=registers",
-      "+test=rollover"
+      "+test=rollover",
+      "+test=test_mode"
     ]
   }
 }

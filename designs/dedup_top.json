@@ -179,7 +179,8 @@
       "+test=hreset",
       "+test=backpressure",
       "+test=registers",
-      "+test=rollover"
+      "+test=rollover",
+      "+test=test_mode"
     ]
   }
 }

@@ -24,6 +24,7 @@ BENCH_RUNS = [
     "+test=backpressure",
     "+test=registers",
     "+test=rollover",
+    "+test=test_mode",
 ]
 MODELS = ["tb/models/fakeram_256x128.v"]
 

@@ -1193,6 +1193,24 @@ module dedup_tb;
     stop_traffic();
     wait_quiet(6000);
     check_counters("after traffic resumed", 0);
+
+    // Reset under back-to-back one-beat packets, with some longer copies of
+    // earlier packets among them. Only two ports send, so that their FIFOs
+    // still have room and a beat transfers at every edge as the flush starts.
+    note("rst_core: core resets under back-to-back one-beat packets on ports 0 and 3");
+    bench.set_traffic(14, 32, 0, 30, 1);
+    for (int round = 0; round < 6; round++) begin
+      start_traffic(0, 0);
+      start_traffic(3, 3);
+      wait_cycles(60 + 5 * round);
+      if (tready[0] !== 1'b1 || tready[3] !== 1'b1) fail("bench: a port's tready was low before the core reset");
+      core_reset(6);
+      wait_cycles(320);
+      stop_traffic();
+      wait_quiet(4000);
+    end
+    note($sformatf("rst_core: %0d packets lost to the resets under one-beat traffic", bench.count_lost));
+    check_counters("after the resets under one-beat traffic", 0);
   endtask
 
   // Reset the AHB-Lite slave alone, and access around core resets
@@ -1655,6 +1673,46 @@ module dedup_tb;
     check_counters("after the rollovers", 1);
   endtask
 
+  // Run the engine with test_mode high and scan_en low. Every gate is then
+  // forced on and every reset synchronizer passes its reset pin straight
+  // through, so the engine must behave as in mode func.
+  task automatic run_test_mode();
+    int ids [PORTS];
+    int drops;
+
+    note("test_mode: one packet a port, then copies from other ports");
+    for (int p = 0; p < PORTS; p++) begin
+      ids[p] = bench.new_packet(p, bench.rand_range(16, 200), bench.rand_range(0, 2), bench.rand_range(0, 2), 1);
+      send(ids[p]);
+    end
+    wait_quiet(2000);
+    drops = bench.count_drops;
+    for (int p = 0; p < PORTS; p++) send(bench.copy_packet(ids[p], (p + 5) % PORTS, p % 3));
+    wait_quiet(2000);
+    if (bench.count_drops - drops != PORTS)
+      fail($sformatf("%0d of %0d copies dropped in test mode", bench.count_drops - drops, PORTS));
+
+    // Reset each domain from its pin
+    note("test_mode: a core reset and an rx reset of every port under traffic");
+    bench.set_traffic(14, 200, 4, 30, 0);
+    start_traffic(0, PORTS - 1);
+    wait_cycles(300);
+    core_reset(6);
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++) begin
+      rx_reset(p, 4);
+      wait_cycles(40);
+    end
+    stop_traffic();
+    wait_quiet(6000);
+    for (int p = 0; p < PORTS; p++) begin
+      ids[p] = bench.new_packet(p, 28, 0, 1, 1);
+      send(ids[p]);
+    end
+    wait_quiet(2000);
+    check_counters("in test mode", 0);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": run_workload();
@@ -1667,6 +1725,7 @@ module dedup_tb;
       "backpressure": run_backpressure();
       "registers": run_registers();
       "rollover": run_rollover();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1717,6 +1776,7 @@ module dedup_tb;
     scan_in = '0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_mode = test_name == "test_mode";
     if (crc_of_text("123456789", POLY_CRC32) != 32'hCBF4_3926 ||
         crc_of_text("123456789", POLY_CRC32C) != 32'hE306_9283)
       fail("bench: CRC check values are wrong");
