@@ -101,6 +101,20 @@ of ``0cd90af`` (124.1 against 123.4 ps), within the 2% that ``record``
 allows, since that build had floorplanned the partition before its
 constraints changed and kept the placement whose database was unchanged.
 
+On the final bench
+------------------
+
+After commit ``5059320`` added the ``test_mode`` run and the core resets
+under one-beat traffic, both levels were signed off again on the same
+layouts with ``make signoff-port signoff-top THREADS=8``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dedup_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dedup_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every recorded figure of the top came out as before.
+
 Earlier runs
 ------------
 
@@ -134,12 +148,7 @@ The command's own notes say what it did not judge, among them:
   markers in 16 rules that stock blocks also break were not judged.
 * The static and other crossing entries (the partitions' configuration,
   and the resets into the partitions) are taken on their reasons.
-* Seven mutants survived and are open weaknesses of the bench: in
-  ``port_strip.sv`` line 47 (``in_valid`` stuck at 1), ``port_sig_fifo.sv``
-  line 116 (the flushing term stuck at 0), ``port_input.sv`` line 87
-  (``!flush_start`` stuck at 1), ``clock_gate.sv`` line 10 (a port gate's
-  enable stuck at 1), ``walker.sv`` line 16 (bit 7 of the reset row
-  inverted), ``clock_hub.sv`` line 67 (``reset_tail`` stuck at 0) and
-  ``event_counter.sv`` line 14 (bit 26 of a clear stuck at 0). The check
-  passes with them, since it allows some survivors, and no better test was
-  written for them in this run.
+* Seven mutants survived this run and are open weaknesses of the bench.
+  Commit ``5059320`` added checks that catch one of them at the top and
+  three in the partition; runs/bench-first.rst lists the nine left at
+  both levels and why no run catches them.
