@@ -104,3 +104,31 @@ proc leaf_window {root {kind all}} {
   }
   list $early $late
 }
+
+# Give the eleven regional gates at the hub by branch
+proc hub_gates {} {
+  set names [dict create ring_north u_hub/u_gate_ring_north/u_icg ring_south u_hub/u_gate_ring_south/u_icg \
+    lookup u_hub/u_gate_lookup/u_icg]
+  for {set port 0} {$port < 8} {incr port} {
+    dict set names port$port "u_hub/g_port\\\[$port\\\].u_gate_port/u_icg"
+  }
+  set gates [dict create]
+  dict for {branch name} $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "gate $name is missing"
+    }
+    dict set gates $branch $inst
+  }
+  return $gates
+}
+
+# Give the buffer at the hub that roots the ungated branch, beside the gates on their clock net
+proc ungated_root {gates} {
+  foreach iterm [[[[dict get $gates lookup] findITerm CLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no ungated root at the hub"
+}

@@ -61,20 +61,9 @@ set row_x [[$trunk_row getBBox] xMin]
 puts "cts: hub at ([um $hub_x], [um $row_y]) um, middle channel [um $channel_bottom] to [um $channel_top] um"
 
 # Place the eleven gates side by side at the hub
-set gates [dict create \
-  ring_north {u_hub/u_gate_ring_north/u_icg} \
-  ring_south {u_hub/u_gate_ring_south/u_icg} \
-  lookup {u_hub/u_gate_lookup/u_icg}]
-for {set port 0} {$port < 8} {incr port} {
-  dict set gates port$port "u_hub/g_port\\\[$port\\\].u_gate_port/u_icg"
-}
+set gates [hub_gates]
 set gate_width 0
-dict for {branch name} $gates {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "gate $name is missing"
-  }
-  dict set gates $branch $inst
+dict for {branch inst} $gates {
   incr gate_width [[$inst getMaster] getWidth]
 }
 set x [expr {$row_x + (($hub_x - $gate_width / 2 - $row_x) / $site_width) * $site_width}]
@@ -133,6 +122,8 @@ create_ndr -name clk_trunk -width {M6 *2} -spacing {M6 *2}
 foreach name $trunk_nets {
   assign_ndr -ndr clk_trunk -net $name
 }
+set held_nets $trunk_nets
+set held_layers M6-M6
 source $::env(TRUNK_LAYERS_TCL)
 puts "cts: trunk of $trunk_buffers repeaters, nets [join $trunk_nets {, }] with the clk_trunk rule, $hub_net at the hub"
 
@@ -160,6 +151,8 @@ for {set port 0} {$port < 8} {incr port} {
     -buffer_name clk_port${port}_lead -net_name clk_port${port}_lead]]
   lappend branch_nets [[[$lead findITerm Y] getNet] getName] [[[$edge findITerm Y] getNet] getName]
 }
+set held_nets $branch_nets
+set held_layers M5-M7
 source $::env(TRUNK_LAYERS_TCL)
 
 # Take the banks off the ring branches until the tree is built

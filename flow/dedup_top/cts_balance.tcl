@@ -26,29 +26,8 @@ proc at {inst} {
 }
 
 # Find the gates, the ungated root and the banks
-set gates [dict create \
-  ring_north {u_hub/u_gate_ring_north/u_icg} \
-  ring_south {u_hub/u_gate_ring_south/u_icg} \
-  lookup {u_hub/u_gate_lookup/u_icg}]
-for {set port 0} {$port < 8} {incr port} {
-  dict set gates port$port "u_hub/g_port\\\[$port\\\].u_gate_port/u_icg"
-}
-dict for {branch name} $gates {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "gate $name is missing"
-  }
-  dict set gates $branch $inst
-}
-set free_root ""
-foreach iterm [[[[dict get $gates lookup] findITerm CLK] getNet] getITerms] {
-  if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    set free_root [$iterm getInst]
-  }
-}
-if {$free_root eq ""} {
-  error "no ungated root at the hub"
-}
+set gates [hub_gates]
+set free_root [ungated_root $gates]
 set banks [dict create]
 foreach branch {ring_north ring_south} {
   foreach leaf [clock_leaves [[[dict get $gates $branch] findITerm GCLK] getNet]] {

@@ -15,24 +15,16 @@ read_spef $::env(ECO_SPEF)
 
 # Measure at nominal delays, as the balance did
 unset_timing_derate
-set block [ord::get_db_block]
 set window_min $limit(window_min)
 set window_max $limit(window_max)
 
 # Find each branch's root net and its pads
+set gates [hub_gates]
 set roots [dict create]
-foreach {branch name} {ring_north u_hub/u_gate_ring_north/u_icg ring_south u_hub/u_gate_ring_south/u_icg
-    lookup u_hub/u_gate_lookup/u_icg} {
-  dict set roots $branch [[[$block findInst $name] findITerm GCLK] getNet]
+dict for {branch gate} $gates {
+  dict set roots $branch [[$gate findITerm GCLK] getNet]
 }
-for {set port 0} {$port < 8} {incr port} {
-  dict set roots port$port [[[$block findInst "u_hub/g_port\\\[$port\\\].u_gate_port/u_icg"] findITerm GCLK] getNet]
-}
-foreach iterm [[[[$block findInst u_hub/u_gate_lookup/u_icg] findITerm CLK] getNet] getITerms] {
-  if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    dict set roots ungated [[[$iterm getInst] findITerm Y] getNet]
-  }
-}
+dict set roots ungated [[[ungated_root $gates] findITerm Y] getNet]
 proc branch_pads {branch} {
   set pads {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -65,8 +57,7 @@ dict for {branch root} $roots {
   while {$changed} {
     set changed 0
     foreach pad [branch_pads $branch] {
-      set keep [[$pad getMaster] getName]
-      regexp {^(.*_ASAP7_75t_)[A-Z]+$} $keep -> stem
+      regexp {^(.*_ASAP7_75t_)[A-Z]+$} [[$pad getMaster] getName] -> stem
       foreach voltage {R L SL} {
         set master [[ord::get_db] findMaster ${stem}$voltage]
         if {$master eq "NULL" || [$master getName] eq [[$pad getMaster] getName]} {
@@ -78,7 +69,6 @@ dict for {branch root} $roots {
         set value [margin $root]
         if {$value > $best + 0.1} {
           set best $value
-          set keep [$master getName]
           set changed 1
           incr swaps
         } else {
