@@ -5,7 +5,7 @@ This run timed ``dedup_top`` flat, with all eight copies of ``dedup_port``
 (``u_port0`` to ``u_port7``) read from the partition's routed netlist and
 SPEF instead of its Liberty views. Each copy takes the partition's SPEF
 under its own instance path, and the top takes the SPEF of its routed
-database. The linked design has 215,390 cells and 25,121 register clock
+database. The linked design has 206,795 cells and 25,121 register clock
 pins. You repeat it with::
 
    make flat-timing THREADS=4
@@ -191,7 +191,8 @@ clk_rx0]`` to the func constraints, and the tighter limits set
    * - ``FLAT_PORT_SPEF=`` the half SPEF
      - ``flat: FAIL slow/func, 10991 drivers of loaded nets in u_port0 have
        no parasitics, limit 5`` (and one line for each other copy)
-   * - ``FLAT_PORT_NETLIST=build/flow/dedup_port/routed/dedup_port.v``
+   * - ``FLAT_PORT_NETLIST=build/flow/dedup_port/routed/dedup_port.v``, a
+       file that the flow did not write then
      - ``flat: FAIL missing input build/flow/dedup_port/routed/dedup_port.v``
    * - ``FLAT_func_SDC=`` the held SDC
      - ``flat: FAIL slow/func, no clock arrives at 2362 of 25121 register
