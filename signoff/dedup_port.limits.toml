@@ -38,3 +38,8 @@ name = ["clk_rx*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.095]
+
+# Outline at RTL freeze: the synthesized partition at 58% utilization, 4,466.6 um2 of core in a 4,771.5 um2 die
+[[goal]]
+figure = "die_area_um2"
+max = 4772

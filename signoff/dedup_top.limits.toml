@@ -85,3 +85,8 @@ output_ns = [0.0, 1.10]
 [[goal]]
 figure = "bench_lookup_mpps"
 min = 595.0
+
+# Outline at RTL freeze: two rows of four partitions around the 20-bank spine, 268.4 by 418.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 112420

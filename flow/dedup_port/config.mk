@@ -27,6 +27,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_L DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_L DLL*_ASAP7_75t_SL
 
 # Floorplan
+# The outline is frozen: 934 sites by 328 rows of core inside a margin of twenty sites and four rows,
+# 52.596 by 90.720 um of die.
+export PORT_CORE_SITES = 934
+export PORT_CORE_ROWS = 328
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

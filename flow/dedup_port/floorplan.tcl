@@ -17,20 +17,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 58% utilization
-# A height of 1.75 times the width lets a row of four partitions span the spine's length.
-set utilization 0.58
-set aspect 1.75
-set core_area [expr {($cell_area + $scan_growth) / $utilization}]
+# Hold the outline frozen with the RTL
+# The synthesized partition at 58% utilization and a height of 1.75 times the width gave 934 sites by 328
+# rows. The die now keeps that size whatever synthesis gives, and the utilization it leaves is reported.
+set sites $::env(PORT_CORE_SITES)
+set rows $::env(PORT_CORE_ROWS)
 foreach library [$db getLibs] {
   set site [$library findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {sqrt($core_area / $aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {2 * int(ceil($core_area / ($sites * $site_width) / $row_height / 2.0))}]
+set core_area [expr {$sites * $site_width * $rows * $row_height}]
+set utilization [expr {($cell_area + $scan_growth) / $core_area}]
 
 # Leave four rows and twenty sites around the core
 # The margin holds the pins' access and the end caps; the top's channels lie outside it.
@@ -41,5 +40,6 @@ set core_y1 [expr {$margin_y + $rows * $row_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y $core_x1 $core_y1]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]]
 
-puts [format "floorplan: cells %.1f um2, scan adds %.1f, core %d sites by %d rows" $cell_area $scan_growth $sites $rows]
+puts [format "floorplan: cells %.1f um2, scan adds %.1f, core %d sites by %d rows, %.1f%% utilization" \
+  $cell_area $scan_growth $sites $rows [expr {100.0 * $utilization}]]
 puts "floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"

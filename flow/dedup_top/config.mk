@@ -54,6 +54,8 @@ export TOP_SPINE_GAP         = 12
 export TOP_EAST_END          = 24
 export TOP_HUB_WIDTH         = 48
 export TOP_CORE_MARGIN       = 2
+# The outline frozen with the RTL, which the floorplan checks
+export TOP_DIE_SIZE          = 268.434 418.770
 
 # Floorplan steps
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan.tcl

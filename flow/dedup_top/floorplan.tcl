@@ -155,6 +155,14 @@ set margin_y [snap_up [to_dbu $::env(TOP_CORE_MARGIN)] $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
+# Hold the outline frozen with the RTL
+# The die follows from the partitions, banks and channels, none of which synthesis sizes. A change that
+# moves it stops here rather than changing the outline.
+lassign $::env(TOP_DIE_SIZE) frozen_width frozen_height
+if {$die_width != [to_dbu $frozen_width] || $die_height != [to_dbu $frozen_height]} {
+  error "die [to_um $die_width] x [to_um $die_height] um differs from the frozen $frozen_width x $frozen_height um"
+}
+
 puts "floorplan: $port_count partitions of [to_um $port_width] x [to_um $port_height] um, $slices slices of [to_um $slice_pitch] x [to_um $bank_height] um"
 puts "floorplan: die [to_um $die_width] x [to_um $die_height] um, core [to_um $core_width] x [to_um $core_height] um"
 
