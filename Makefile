@@ -46,7 +46,7 @@ synth-port: $(PORT_NETLIST)
 
 $(PORT)/stamps/floorplan: $(PORT_NETLIST) FORCE
 	@$(call stamp,$(PORT_NETLIST) $(PORT_SDC) flow/dedup_port/config.mk tools/tools.mk \
-	  $(addprefix $(PORT_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl scan_swap.tcl))
+	  $(addprefix $(PORT_SCRIPTS)/,floorplan.tcl pins.tcl pdn.tcl rx_gate.tcl scan_swap.tcl))
 
 $(PORT_RESULTS)/2_floorplan.odb: $(PORT)/stamps/floorplan
 	@echo "floorplan-port: floorplan, pins, scan flops, taps and grid"

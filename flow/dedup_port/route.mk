@@ -12,7 +12,7 @@ PORT_ROUTED_GDS := $(PORT_ROUTED)/dedup_port.gds
 # Build the clock trees, then repair setup and hold against the constraints read again
 $(PORT)/stamps/cts: $(PORT_RESULTS)/3_place.odb FORCE
 	@$(call stamp,$(PORT_RESULTS)/3_place.odb $(PORT_SDC) flow/dedup_port/config.mk tools/tools.mk tools/cts_skew.tcl \
-	  $(addprefix $(PORT_SCRIPTS)/,rc.tcl post_cts.tcl summary.tcl))
+	  $(addprefix $(PORT_SCRIPTS)/,rc.tcl post_cts.tcl rx_early.tcl summary.tcl))
 
 $(PORT_RESULTS)/4_cts.odb: $(PORT)/stamps/cts
 	@echo "cts-port: clock trees, then setup and hold repair at both corners"
