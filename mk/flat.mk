@@ -2,7 +2,7 @@
 
 .PHONY: flat-timing flat-clocks
 
-FLAT := build/flat
+FLAT ?= build/flat
 
 # Routed netlists and wires of both levels
 FLAT_TOP_NETLIST  ?= build/flow-top/routed/dedup_top.v
@@ -12,11 +12,13 @@ FLAT_PORT_SPEF    ?= build/flow/dedup_port/routed/dedup_port.spef
 FLAT_PORTS        ?= 0 1 2 3 4 5 6 7
 FLAT_UNANNOTATED_LIMIT ?= 5
 FLAT_GATES        ?= 11
+FLAT_BANKS        ?= 20
 
 # Libraries of each corner
 # The partition is timed from its own netlist, so its Liberty views stay out of these lists.
 FLAT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_slow_LIBS = $(sort $(wildcard $(FLAT_NLDM)/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)) $(FLAT_NLDM)/fakeram_256x128.lib
+FLAT_typical_LIBS = $(sort $(wildcard $(FLAT_NLDM)/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2*.lib*)) $(FLAT_NLDM)/fakeram_256x128.lib
 FLAT_fast_LIBS = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(FLAT_NLDM)/asap7sc7p5t_*_[RLS]*VT_FF_nldm_2*.lib*))) \
   $(FLAT_NLDM)/fakeram_256x128.lib
 
@@ -24,7 +26,7 @@ FLAT_fast_LIBS = $(filter-out %_250407.lib.gz,$(sort $(wildcard $(FLAT_NLDM)/asa
 FLAT_func_SDC  ?= constraints/dedup_top.sdc
 FLAT_shift_SDC ?= constraints/dedup_top_shift.sdc
 
-FLAT_SESSIONS := slow_func slow_shift fast_func fast_shift
+FLAT_SESSIONS ?= slow_func slow_shift typical_func typical_shift fast_func fast_shift
 
 # Time one corner in one mode
 # Each session checks its own inputs, so a missing file ends in the script's FAIL line rather than in make's.
@@ -43,24 +45,27 @@ $(FLAT)/%/summary.txt: scripts/flat_timing.tcl FORCE
 
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/summary.txt)
 
-# Clock figures across both levels, at the slow corner in mode func
+# Clock figures across both levels, at the slow and fast corners in both modes
 # The limits file of the top's tree does not name the receive clocks, so their limits are given here unless
 # it sets them.
-FLAT_CLOCK_LIMITS  ?= flow/dedup_top/clock_limits.tcl
-FLAT_RX_INSERTION  ?= 350
-FLAT_RX_SKEW       ?= 80
+FLAT_CLOCK_LIMITS   ?= flow/dedup_top/clock_limits.tcl
+FLAT_RX_INSERTION   ?= 350
+FLAT_RX_SKEW        ?= 80
+FLAT_CLOCK_SESSIONS ?= slow_func slow_shift fast_func fast_shift
 
-$(FLAT)/clocks/clock_report.txt: scripts/flat_clocks.tcl FORCE
-	@echo "flat-clocks: slow func against $(FLAT_CLOCK_LIMITS), $(THREADS) threads"
+$(FLAT)/clocks/%/clock_report.txt: scripts/flat_clocks.tcl scripts/flat_timing.tcl FORCE
+	@echo "flat-clocks: $(subst _, ,$*) against $(FLAT_CLOCK_LIMITS), $(THREADS) threads"
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(call layout_script,scripts/flat_clocks.tcl,$(@D)/clocks.log,\
-	  FLAT_CORNER=slow FLAT_MODE=func FLAT_LIBS="$(FLAT_slow_LIBS)" FLAT_SDC=$(FLAT_func_SDC) \
+	  FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
+	  FLAT_LIBS="$(FLAT_$(word 1,$(subst _, ,$*))_LIBS)" FLAT_SDC=$(FLAT_$(word 2,$(subst _, ,$*))_SDC) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_PORTS="$(FLAT_PORTS)" \
 	  FLAT_CLOCK_LIMITS=$(FLAT_CLOCK_LIMITS) FLAT_RX_INSERTION=$(FLAT_RX_INSERTION) FLAT_RX_SKEW=$(FLAT_RX_SKEW) \
-	  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_GATES=$(FLAT_GATES) FLAT_DIR=$(@D) FLAT_REPORT=$@)
+	  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_GATES=$(FLAT_GATES) FLAT_BANKS=$(FLAT_BANKS) \
+	  FLAT_DIR=$(@D) FLAT_REPORT=$@)
 	@$(call unmatched_constraints,$(@D)/clocks.log) || { rm -f $@; false; }
-	@sed 's/^/flat-clocks: /' $@
+	@sed 's/^/flat-clocks: $(subst _, ,$*): /' $@
 
-flat-clocks: $(FLAT)/clocks/clock_report.txt
+flat-clocks: $(foreach session,$(FLAT_CLOCK_SESSIONS),$(FLAT)/clocks/$(session)/clock_report.txt)

@@ -7,12 +7,16 @@ proc note {text} {
   puts "flat: $text"
   lappend ::lines $text
 }
-proc check {name value limit} {
-  set pass [expr {$value <= $limit}]
+proc check {name value limit {sense max}} {
+  set pass [expr {$sense eq "max" ? $value <= $limit : $value >= $limit}]
   if {!$pass} {
     incr ::failures
   }
-  note [format "%-46s %8.1f ps  limit %6.1f ps  %s" $name $value $limit [expr {$pass ? "PASS" : "FAIL"}]]
+  note [format "%-46s %8.1f ps  %s %6.1f ps  %s" $name $value [expr {$sense eq "max" ? "limit" : "floor"}] $limit \
+    [expr {$pass ? "PASS" : "FAIL"}]]
+}
+proc report_only {name value reason} {
+  note [format "%-46s %8.1f ps  not judged, %s" $name $value $reason]
 }
 proc give_up {text} {
   puts "flat: FAIL $text"
@@ -20,7 +24,7 @@ proc give_up {text} {
 }
 
 # Read the limits
-foreach name {FLAT_CLOCK_LIMITS FLAT_REPORT} {
+foreach name {FLAT_CLOCK_LIMITS FLAT_REPORT FLAT_BANKS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not set"
   }
@@ -29,7 +33,7 @@ if {![file readable $::env(FLAT_CLOCK_LIMITS)]} {
   give_up "missing input $::env(FLAT_CLOCK_LIMITS)"
 }
 source $::env(FLAT_CLOCK_LIMITS)
-foreach name {insertion skew gate_arrival gate_spread} {
+foreach name {insertion skew gate_arrival gate_spread window_min window_max enable_slack} {
   if {![info exists limit($name)]} {
     give_up "$::env(FLAT_CLOCK_LIMITS) sets no limit($name)"
   }
@@ -46,6 +50,7 @@ foreach {name variable} {rx_insertion FLAT_RX_INSERTION rx_skew FLAT_RX_SKEW} {
 # Load the design as the timing sessions do
 set ::flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
+note "$corner corner, mode $mode, constraints [file tail $::env(FLAT_SDC)]"
 
 # Give a pin's late or early rising arrival in ps, or fail where it has none
 proc arrival {pin which} {
@@ -130,8 +135,8 @@ foreach pin $core_pins {
 }
 note "[llength $core_pins] clock pins of clk_core: [dict get $counts flops] top flops, [dict get $counts banks] banks,\
   [dict get $counts partition] flops in the partitions"
-if {[dict get $counts banks] != 20 || [dict get $counts partition] == 0 || [dict get $counts flops] == 0} {
-  give_up "clk_core does not reach the 20 banks and the flops of both levels"
+if {[dict get $counts banks] != $::env(FLAT_BANKS) || [dict get $counts partition] == 0 || [dict get $counts flops] == 0} {
+  give_up "clk_core does not reach the $::env(FLAT_BANKS) banks and the flops of both levels"
 }
 
 # Measure clk_core insertion and skew with the 5% derates
@@ -159,16 +164,18 @@ foreach {label pins} [list "top flops and banks" $top_pins "partition flops" $po
 
 # Measure the regional clock gates at the top
 set gates [get_cells -quiet -filter "ref_name=~ICG*" *]
-if {[llength $gates] != 11} {
-  give_up "[llength $gates] clock gates at the top, 11 expected"
+if {[llength $gates] != $::env(FLAT_GATES)} {
+  give_up "[llength $gates] clock gates at the top, $::env(FLAT_GATES) expected"
 }
 set gate_late ""
 set gate_early ""
 foreach gate $gates {
-  set value [arrival [get_pins -of_objects $gate -filter "lib_pin_name==CLK"] max]
-  if {$gate_late eq "" || $value > $gate_late} { set gate_late $value }
-  if {$gate_early eq "" || $value < $gate_early} { set gate_early $value }
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]
+  set value [arrival $pin max]
+  if {$gate_late eq "" || $value > $gate_late} { set gate_late $value; set gate_late_pin [get_full_name $pin] }
+  if {$gate_early eq "" || $value < $gate_early} { set gate_early $value; set gate_early_pin [get_full_name $pin] }
 }
+note "latest gate $gate_late_pin, earliest gate $gate_early_pin"
 check "gate clock pins, latest, late derate" $gate_late $limit(gate_arrival)
 check "gate clock pins, spread of late arrivals" [expr {$gate_late - $gate_early}] $limit(gate_spread)
 
@@ -181,9 +188,104 @@ foreach port $::env(FLAT_PORTS) {
   }
   lassign [leaf_window $pins] late late_pin early early_pin
   lassign [shared_path clk_rx$port] pessimism shared
-  note "clk_rx$port: [llength $pins] clock pins, common path to $shared"
+  note "clk_rx$port: [llength $pins] clock pins, common path to $shared, latest leaf $late_pin"
   check "clk_rx$port insertion, latest leaf, late derate" $late $limit(rx_insertion)
   check "clk_rx$port skew after the common path" [expr {$late - $early - $pessimism}] $limit(rx_skew)
+}
+
+# List the timed paths to a pin, one for each path group, with their clock edges and slack
+# The full report is read because a path end does not tell its group or the exception that bounds it.
+proc pin_paths {pin delay} {
+  with_output_to_variable text [list report_checks -to $pin -path_delay $delay -format full -group_path_count 1000 \
+    -endpoint_path_count 1 -digits 3]
+  set paths {}
+  set path {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\[(WARNING|ERROR) } $line]} {
+      give_up "the timer warned in the $delay report to [get_full_name $pin]: $line"
+    }
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+      set path [dict create start $start edges {}]
+    } elseif {[regexp {^Path Group: (.+)$} $line -> group]} {
+      dict set path group $group
+    } elseif {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock (\S+) \((rise|fall) edge\)$} $line -> time clock]} {
+      dict lappend path edges [list $clock $time]
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)$} $line -> slack]} {
+      if {![dict exists $path group]} {
+        give_up "the $delay report to [get_full_name $pin] gives a slack before its path group"
+      }
+      dict set path slack $slack
+      lappend paths $path
+      set path {}
+    }
+  }
+  if {[llength $paths] == 0} {
+    give_up "[get_full_name $pin] has no timed $delay path"
+  }
+  return $paths
+}
+
+# Check that a path is timed from one clk_core edge to the next, or to the same edge for hold
+proc single_cycle {path delay period} {
+  if {[dict get $path group] ne "clk_core" || [llength [dict get $path edges]] != 2} {
+    return 0
+  }
+  lassign [dict get $path edges] launch capture
+  if {[lindex $launch 0] ne "clk_core" || [lindex $capture 0] ne "clk_core"} {
+    return 0
+  }
+  set distance [expr {[lindex $capture 1] - [lindex $launch 1]}]
+  if {$delay eq "max"} {
+    return [expr {$distance > 0.0005 && $distance < $period + 0.0005}]
+  }
+  expr {$distance > -$period + 0.0005 && $distance < 0.0005}
+}
+
+# Measure the gate enables
+# In mode shift test_mode holds every gate open through its test pin, so an enable decides nothing there. The
+# timer still checks it against the shift clock, and the figures are given without a verdict.
+set period [get_property [get_clocks clk_core] period]
+foreach delay {max min} {
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  set worst ""
+  foreach gate $gates {
+    set pin [get_pins -of_objects $gate -filter "lib_pin_name==ENA"]
+    set name [get_full_name $pin]
+    set paths [pin_paths $pin $delay]
+    set slack ""
+    foreach path $paths {
+      if {$slack eq "" || [dict get $path slack] < $slack} { set slack [dict get $path slack] }
+      if {$mode eq "func" && ![single_cycle $path $delay $period]} {
+        incr failures
+        set edges [lmap edge [dict get $path edges] {format "%s at %.1f ps" {*}$edge}]
+        note [format "FAIL: %s %s path from %s, group %s, %s, so an exception bounds it" $name $check \
+          [dict get $path start] [dict get $path group] [expr {[llength $edges] ? [join $edges " to "] : "no clock edge"}]]
+      }
+      if {$worst eq "" || [dict get $path slack] < [dict get $worst slack]} {
+        set worst [dict replace $path end $name]
+      }
+    }
+    if {$mode eq "func"} {
+      check "$name $check" $slack $limit(enable_slack) min
+    } else {
+      report_only "$name $check" $slack "test_mode holds the gate open"
+    }
+  }
+  note "worst enable $check path from [dict get $worst start] to [dict get $worst end]"
+}
+
+# Measure the nominal leaf window without derates
+# The window is a budget of the slow corner. At any other corner it is given without a verdict, and the
+# insertion and skew that it serves are judged there with their derates.
+unset_timing_derate
+lassign [leaf_window $core_pins] late late_pin early early_pin
+note "nominal window from $early_pin to $late_pin"
+if {$corner eq "slow"} {
+  check "nominal leaf window, earliest" $early $limit(window_min) min
+  check "nominal leaf window, latest" $late $limit(window_max)
+} else {
+  report_only "nominal leaf window, earliest" $early "the window is a budget at SS"
+  report_only "nominal leaf window, latest" $late "the window is a budget at SS"
 }
 
 # Write the report and the verdict

@@ -39,7 +39,10 @@ foreach {spef design} [list $::env(FLAT_TOP_SPEF) dedup_top $::env(FLAT_PORT_SPE
 
 # Load the corner, both netlists and the wires of every level
 puts "flat: $session, reading [llength $::env(FLAT_LIBS)] Liberty files"
-foreach library $::env(FLAT_LIBS) { read_liberty $library }
+foreach library $::env(FLAT_LIBS) {
+  puts "flat: $session, library [file tail $library]"
+  read_liberty $library
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_PORT_NETLIST)
 link_design -hier dedup_top

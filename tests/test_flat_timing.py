@@ -116,15 +116,15 @@ def design(tmp_path):
     return paths
 
 
-def run_flat(tmp_path, files):
-    """Time the slow corner in mode func through the make rule, and give its output."""
+def run_flat(tmp_path, files, session="slow_func"):
+    """Time one corner in mode func through the make rule, and give its output."""
     folder = tmp_path / "flat"
     settings = [f"{name}={value}" for name, value in files.items()]
     result = subprocess.run(
-        ["make", "--no-print-directory", str(folder / "slow_func" / "summary.txt"), f"FLAT={folder}",
+        ["make", "--no-print-directory", str(folder / session / "summary.txt"), f"FLAT={folder}",
          "FLAT_PORTS=0 1", "FLAT_GATES=0", "THREADS=2", *settings],
         cwd=ROOT, capture_output=True, text=True, timeout=300)
-    log = folder / "slow_func" / "timing.log"
+    log = folder / session / "timing.log"
     output = result.stdout + result.stderr + (log.read_text() if log.exists() else "")
     print(output)
     return result.returncode, output
@@ -170,8 +170,19 @@ def test_timer_warning_fails(tmp_path, design):
     assert "flat: FAIL slow/func, the timer warned" in output
 
 
-def test_negative_slack_fails(tmp_path, design):
+@pytest.mark.parametrize("session", ["slow_func", "typical_func"])
+def test_negative_slack_fails(tmp_path, design, session):
     Path(design["FLAT_func_SDC"]).write_text(SDC.format(output=990))
-    status, output = run_flat(tmp_path, design)
+    status, output = run_flat(tmp_path, design, session)
     assert status != 0
-    assert "negative slack" in output
+    assert f"flat: FAIL {session.replace('_', '/')}, negative slack in" in output
+
+
+def test_typical_corner_reads_its_own_libraries(tmp_path, design):
+    status, output = run_flat(tmp_path, design, "typical_func")
+    assert status == 0
+    assert "flat: PASS typical/func" in output
+    libraries = [line.split()[-1] for line in output.split("\n") if line.startswith("flat: typical/func, library ")]
+    assert len(libraries) == 16
+    assert all("_TT_nldm_" in name for name in libraries[:-1])
+    assert libraries[-1] == "fakeram_256x128.lib"
