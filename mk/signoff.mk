@@ -7,9 +7,11 @@ OWN_CHECKS := build/own-checks
 SIGNOFF_LOGS := build/signoff-logs
 
 # Run the sign-off command on a level, which passes only with SIGNOFF PASS
+# SIGNOFF_FLAGS=--release runs it with the release bars, under which nothing may be open.
 # $(call signoff_level,level)
+SIGNOFF_FLAGS ?=
 signoff_level = mkdir -p $(SIGNOFF_LOGS) && \
-  { signoff run signoff/$(1).toml -j $(THREADS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  { signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
     grep -h "^FAIL\|^ERROR" $(SIGNOFF_LOGS)/$(1).log; tail -n 1 $(SIGNOFF_LOGS)/$(1).log; \
     tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS'; }
 

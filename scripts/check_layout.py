@@ -616,7 +616,13 @@ class Checker:
     def utilization_setting(self):
         value = self.config.get("CORE_UTILIZATION")
         source = "CORE_UTILIZATION"
-        if not value:
+        if not value and self.config.get("PORT_CORE_SITES"):
+            # A frozen outline keeps the core that the start utilization gave at the freeze
+            value = self.config.get("PORT_OUTLINE_UTILIZATION")
+            if not value:
+                raise CheckError("a frozen outline without PORT_OUTLINE_UTILIZATION")
+            source = "PORT_OUTLINE_UTILIZATION of the frozen outline"
+        elif not value:
             script = self.config.script("PRE_FLOORPLAN_TCL")
             match = re.search(r"^\s*set\s+(?:::)?utilization\s+([\d.]+)", script.read_text(), re.M)
             if not match:

@@ -31,9 +31,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_AS
 
 # Floorplan
 # The outline is frozen: 934 sites by 328 rows of core inside a margin of twenty sites and four rows,
-# 52.596 by 90.720 um of die.
+# 52.596 by 90.720 um of die, sized for the synthesized partition at 58% utilization at the freeze.
 export PORT_CORE_SITES = 934
 export PORT_CORE_ROWS = 328
+export PORT_OUTLINE_UTILIZATION = 58
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
