@@ -192,4 +192,5 @@ include mk/verify.mk
 include mk/dft.mk
 include mk/power.mk
 include mk/flat.mk
+include mk/handoff.mk
 include mk/signoff.mk
