@@ -10,7 +10,10 @@ route_overflow = awk '/^global_route / { tracks = 0; edges = 0; seen = 1 } \
     printf "$(2): overflow %d tracks on %d gcell edges\n", tracks, edges }' $(1)
 
 # Print the violations that the last detailed routing pass of a log left
-# $(call router_violations,log,prefix)
+# A log without a pass fails, unless a third argument says that the step may route nothing, as the tree's trim does
+# when it only swaps threshold voltages.
+# $(call router_violations,log,prefix[,optional])
 router_violations = awk '/DRT-0199/ { count = $$NF + 0; seen = 1 } \
-  END { if (!seen) { print "$(2): no detailed routing pass in $(1)"; exit 1 } \
+  END { if (!seen && "$(3)" != "") { print "$(2): nothing routed again"; exit 0 } \
+    if (!seen) { print "$(2): no detailed routing pass in $(1)"; exit 1 } \
     printf "$(2): router violations %d\n", count }' $(1)
