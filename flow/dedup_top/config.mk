@@ -91,9 +91,11 @@ export SCAN_CHAINS = clk_core:scan_in[16]:scan_out[16] clk_core:scan_in[17]:scan
   clk_core:scan_in[18]:scan_out[18] clk_core:scan_in[19]:scan_out[19] hclk:scan_in[20]:scan_out[20]
 
 # Timing repair after the tree and on the global routes
-# The top repairs hold with 15 ps in hand for the routed wires at both corners.
+# The top repairs hold with 15 ps in hand for the routed wires at both corners, and keeps the setup slack that
+# top.mk gives as TOP_HOLD_SETUP_MARGIN while it does.
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
+export TOP_HOLD_SETUP_MARGIN
 export TOP_SDC_FILE       = $(TOP_SDC)
 
 # Routing

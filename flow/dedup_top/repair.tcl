@@ -46,10 +46,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Repair setup first, then hold with a margin for the routed wires
+# Hold repair keeps HOLD_SETUP_MARGIN of setup slack. Left at 0, it padded the D pins that the verdict input's long
+# and short paths share and spent nearly all their setup slack, where cells on the short branches alone cure hold
+# as well.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 puts [slack_line "after setup repair"]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN)
 puts [slack_line "after hold repair"]
 detailed_placement
 check_placement

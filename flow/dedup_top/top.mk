@@ -29,7 +29,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PORT_VIEW_LEF=$(abspath $(TOP_PORT_LEF)) \
 	PORT_VIEW_LIB=$(abspath $(TOP_PORT_LIB)) \
 	PORT_VIEW_LIB_FAST=$(abspath $(TOP_PORT_LIB_FAST)) \
-	PORT_VIEW_GDS=$(abspath $(TOP_PORT_GDS))
+	PORT_VIEW_GDS=$(abspath $(TOP_PORT_GDS)) \
+	TOP_HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN)
 
 # Rewrite a stage's checksum file only when its inputs' content changes
 define top-checksum
@@ -135,16 +136,18 @@ $(TOP_TREE_ODB): $(TOP_BUILD)/cts.sha256
 # again once the tree counts.
 TOP_SETUP_MARGIN ?= 0
 TOP_HOLD_MARGIN  ?= 15
+TOP_HOLD_SETUP_MARGIN ?= 30
 
 $(TOP_BUILD)/repair.sha256: $(TOP_TREE_ODB) top-always
 	$(call top-checksum,$(TOP_TREE_ODB) $(TOP_SDC) $(TOP_PORT_LIB_FAST) tools/wire_estimate.tcl $(addprefix $(TOP_FLOW_DIR)/,repair.tcl rc.tcl))
 
 $(TOP_CTS_ODB): $(TOP_BUILD)/repair.sha256
-	@echo "repair-top: setup and hold repair after the tree at both corners, hold margin $(TOP_HOLD_MARGIN) ps"
+	@echo "repair-top: setup and hold repair after the tree at both corners, hold margin $(TOP_HOLD_MARGIN) ps," \
+	  "$(TOP_HOLD_SETUP_MARGIN) ps of setup kept in hold repair"
 	@$(call layout_script,$(TOP_FLOW_DIR)/repair.tcl,$(TOP_BUILD)/repair.log,\
 	  TREE_ODB=$(TOP_TREE_ODB) TIMING_SDC=$(TOP_SDC) SLOW_LIBS="$(TOP_TREE_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	  WIRE_ESTIMATE_TCL=tools/wire_estimate.tcl \
+	  HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) WIRE_ESTIMATE_TCL=tools/wire_estimate.tcl \
 	  REPAIRED_ODB=$@)
 	@cp $(TOP_SDC) $(TOP_RESULTS)/4_cts.sdc
 	@grep -h "^repair: " $(TOP_BUILD)/repair.log | sed 's/^repair: /repair-top: /'
@@ -167,7 +170,7 @@ clock-report-top: $(CLOCK_ODB)
 	@sed 's/^/clock-report-top: /' $(CLOCK_REPORT)
 
 # Global route, with the stock flow's repair on its wires and antenna repair
-.PHONY: grt-top route-top finish-top views-top image-routed-top
+.PHONY: grt-top route-top eco-top finish-top views-top image-routed-top
 $(TOP_BUILD)/grt.sha256: $(TOP_CTS_ODB) top-always
 	$(call top-checksum,$(TOP_CTS_ODB) $(TOP_SDC) $(addprefix $(TOP_FLOW_DIR)/,config.mk pre_grt.tcl post_grt.tcl summary.tcl))
 
@@ -179,28 +182,39 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt.sha256
 
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 
-# Detailed route, antenna repair and filler cells, then a trim of the tree on the extracted wires
-# The trim swaps the threshold voltage of a branch's pads where its leaves lie within ECO_MARGIN of an edge of the
-# leaf window. The balance works from estimates, which put the routed branches up to about 5 ps off.
-ECO_MARGIN ?= 3
-
+# Detailed route, antenna repair and filler cells
 $(TOP_BUILD)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb top-always
-	$(call top-checksum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/eco_clock.tcl \
-	  $(TOP_FLOW_DIR)/clock_leaves.tcl $(TREE_LIMITS))
+	$(call top-checksum,$(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/config.mk)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route.sha256
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_BUILD)/route.sha256
 	@echo "route-top: detailed route, antenna repair and filler cells"
 	@$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
 	  $(call top-log-tail,$(TOP_BUILD)/route.log)
 	@$(call router_violations,$(TOP_BUILD)/route.log,route-top)
-	@echo "route-top: trim of the clock branches on the extracted wires"
+
+# Trim of the tree on the routed database
+# The balance works from estimates, which put the routed branches up to about 5 ps off. The trim moves every branch
+# whose leaf window lies more than ECO_TOLERANCE off the centre of the limits back toward it, within ECO_AIM where its
+# pads allow. It changes the threshold voltage of pads in place, and resizes or adds pads with an incremental route
+# of their nets, over at most ECO_ROUNDS rounds of routing, extraction and measurement.
+ECO_TOLERANCE ?= 1
+ECO_AIM       ?= 0.5
+ECO_ROUNDS    ?= 3
+
+$(TOP_BUILD)/eco.sha256: $(TOP_RESULTS)/5_3_fillcell.odb top-always
+	$(call top-checksum,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_SDC) $(TOP_CTS_VIEW) $(TREE_LIMITS) \
+	  $(addprefix $(TOP_FLOW_DIR)/,eco_clock.tcl clock_leaves.tcl rc.tcl))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/eco.sha256
+	@echo "eco-top: trim of the clock branches toward the centre of the leaf window, on the extracted wires"
 	@$(call layout_script,$(TOP_FLOW_DIR)/eco_clock.tcl,$(TOP_BUILD)/eco_clock.log,\
 	  ROUTED_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_ODB=$@ TIMING_SDC=$(TOP_SDC) SLOW_LIBS="$(TOP_TREE_LIBS)" \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_TREE_LIB=$(TOP_CTS_VIEW) CLOCK_LIMITS=$(TREE_LIMITS) \
-	  ECO_MARGIN=$(ECO_MARGIN) ECO_SPEF=$(TOP_BUILD)/eco_clock.spef)
-	@grep -h "^eco: " $(TOP_BUILD)/eco_clock.log | sed 's/^eco: /route-top: /'
+	  ECO_TOLERANCE=$(ECO_TOLERANCE) ECO_AIM=$(ECO_AIM) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SPEF=$(TOP_BUILD)/eco_clock.spef)
+	@grep -h "^eco: " $(TOP_BUILD)/eco_clock.log | sed 's/^eco: /eco-top: /'
+	@$(call router_violations,$(TOP_BUILD)/eco_clock.log,eco-top,optional)
 
-route-top: $(TOP_RESULTS)/5_route.odb
+eco-top route-top: $(TOP_RESULTS)/5_route.odb
 
 # Final database, GDS with the partitions' layout merged in, routed DEF, extraction and timing at both corners
 TOP_ROUTED     := $(TOP_BUILD)/routed
