@@ -94,6 +94,7 @@
       "+test=rows",
       "+test=rst_rx",
       "+test=rst_core",
+      "+test=rst_walk",
       "+test=hreset",
       "+test=backpressure",
       "+test=registers",

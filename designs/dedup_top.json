@@ -176,6 +176,7 @@
       "+test=rows",
       "+test=rst_rx",
       "+test=rst_core",
+      "+test=rst_walk",
       "+test=hreset",
       "+test=backpressure",
       "+test=registers",

@@ -296,9 +296,7 @@ access to it holds ``hreadyout`` low for a few ``hclk`` cycles (at most
      - 0
      - ``clk_rxN`` cycles with ``tvalid`` high and ``tready`` low
 
-Counters are 32 bits wide and wrap. An rx reset of port N returns the
-port's event lines to their reset level, so ``PACKETS_N`` and
-``STALLS_N`` can count one event too many at each such reset. A read returns the whole counter as
+Counters are 32 bits wide and wrap. A read returns the whole counter as
 it stood in one core cycle. Event counts from the stream ports reach the
 counters about four core cycles after the event. A write to a read-only
 register, and a write or read of an unlisted offset, completes with OKAY
@@ -307,6 +305,102 @@ than 2 gets an ERROR response and has no effect.
 
 Configuration (``CTRL`` bits 1 and 2) reaches the stream ports as a
 quasi-static setting: change it only while the ports are idle.
+
+Port counters through resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream port reports its events to the core domain on two toggle
+lines, one for packets and one for stall cycles, which the rx side
+flips at each event. The counters count the flips, so a reset of
+either side changes what they see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - ``PACKETS_N`` and ``STALLS_N``
+   * - ``rst_rxN_n``
+     - Both keep their counts. The reset returns port N's lines to 0, and a
+       line that stood at 1 counts one more event. A line stands at 1
+       when an odd number of its events has occurred on the port since
+       the port's previous rx reset, those that a core reset kept from
+       the counter included. Stall cycles count again only from the
+       third rising ``clk_rxN`` edge after the release, because the port's
+       own reset synchronizer holds its rx side until then.
+   * - ``rst_core_n``
+     - Both return to 0 and count nothing while ``rst_core_n`` is low.
+       Every event at a rising ``clk_rxN`` edge after the release counts,
+       an event in the last ``clk_core`` cycle before the release may or
+       may not count, and earlier ones do not. The lines keep their
+       levels through the reset, so a line that stands at 1 counts
+       nothing at the release.
+
+A source that holds a beat from the release of ``rst_rxN_n`` therefore
+adds six stall cycles before the beat transfers (see After a reset).
+
+After a reset
+-------------
+
+The core and rx resets are asserted asynchronously and released through
+a synchronizer on the clock of each domain that uses them, and
+``hresetn`` is released synchronously to ``hclk``. The table gives, for
+each reset, when the first access after its release succeeds. Edges are
+counted from the release of the pin, and a port is given as its receiver
+samples it at each rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Released
+     - Port
+     - First access
+   * - ``rst_core_n``
+     - AHB-Lite access to a core-domain register
+     - ERROR when its address phase is sampled at the first or second
+       rising ``hclk`` edge, OKAY from the third on
+   * - ``rst_rxN_n``
+     - ``sN_axis_tready``
+     - low at the first eight rising ``clk_rxN`` edges and high at the
+       ninth, so a beat held from the release transfers at the ninth
+   * - ``rst_core_n``
+     - ``m_verdict_valid``
+     - low at the first 265 rising ``clk_core`` edges. With a signature
+       landed at the hub during the clearing walk it is high at the
+       266th.
+   * - ``hresetn``
+     - AHB-Lite access to any register
+     - served from the first rising ``hclk`` edge
+
+An access to a core-domain register gets ERROR while the register
+bridge's ``hclk`` half holds its copy of the core reset, which its
+synchronizer releases at the second ``hclk`` edge. An access that it
+accepts then waits for the bridge's core half, which holds its
+acknowledge high through its own reset, so the core clock does not
+enter the bound. ``ID`` and the unlisted offsets answer OKAY throughout.
+
+After ``rst_rxN_n`` the port's synchronizer takes two edges, and the
+flush handshake of the reset takes five more: the request is held until
+the acknowledge is seen, dropped, and the fall of the acknowledge is
+seen through a two-flop synchronizer. ``tready`` is registered and rises
+at the eighth edge. The bound holds when the reset lasts at least its
+minimum of 4 ``clk_rxN`` cycles, the core domain is out of reset, and
+the port has no other flush in progress. A core reset during that time
+lengthens the flush. The core side answers the dropped request within
+three ``clk_core`` cycles, which at the clock periods of this engine
+leaves more than 0.6 ns before the next ``clk_rxN`` edge.
+
+After ``rst_core_n`` the hub's synchronizer takes two edges, the
+clearing walk 256, and the grant and the pipeline to the port register
+seven (see Latency and rate).
+
+The counts assume that a synchronizer takes the release at the first
+edge after it. A release within the setup and hold window of that edge
+can be taken one edge later, so in silicon each outcome can come one
+edge later than the table gives, never earlier. You can rely on the
+earlier outcome through the last edge that the table gives for it, and
+on the later one from one edge after the first edge that the table
+gives for it. With ``test_mode`` at 1 the synchronizers are bypassed,
+and the first three rows come two edges earlier.
 
 Where requests meet
 -------------------
@@ -339,12 +433,14 @@ Where requests meet
        asserts
      - ERROR response; core-domain registers are at their reset values
        afterwards
-   * - an access in the first cycle after ``hresetn`` is released
-     - served normally
+   * - an access in the first cycles after a reset is released
+     - see After a reset
    * - a packet on a port in the first cycle after its ``rst_rxN_n`` is
        released
-     - ``tready`` stays low until the flush handshake ends, then the
-       packet is accepted and gets its verdict
+     - held until ``tready`` rises (see After a reset), then accepted;
+       it gets its verdict
    * - a packet in the first cycle after ``rst_core_n`` is released
-     - accepted once ``tready`` returns; its signature waits at the hub
-       until the clearing walk ends, then gets its verdict
+     - may be dropped if it starts before ``tready`` falls for the
+       flush, which a short core reset can release before the port has
+       seen it; a packet that starts after ``tready`` returns waits at
+       the hub until the clearing walk ends, then gets its verdict

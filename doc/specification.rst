@@ -529,8 +529,11 @@ Register bridge
 slave uses it directly as a synchronous reset and is ready at the first
 edge after release. An access to a core-domain register crosses to
 ``clk_core`` by a request and acknowledge pair and gets an ERROR response
-while the core domain is in reset. An access that is waiting when the
-core reset asserts also ends in ERROR. The core reset returns every
+while the bridge's ``hclk`` half holds the core domain in reset, that is
+from the assertion of ``rst_core_n`` to the second rising ``hclk`` edge
+after its release (Dhaulagiri-DEDUP interface, section After a reset).
+An access that is waiting when the core reset asserts also ends in
+ERROR. The core reset returns every
 core-domain register to its reset value, so whether such a write reached
 the register before the reset makes no difference after it. The bridge's
 handshake state is cleared in both halves by either reset.

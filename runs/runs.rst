@@ -194,6 +194,16 @@ record on top.
      - 0
      - 0
      - 4,817 um2 at sign-off
+   * - ``dedup_top`` and ``dedup_port``, bench runs for the review and
+       the survivors
+     - this revision
+     - bench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The runs of the partition's first route are described in the run record
 *First route of the port partition*, the top's in *Top placement at 840

@@ -20,6 +20,7 @@ BENCH_RUNS = [
     "+test=rows",
     "+test=rst_rx",
     "+test=rst_core",
+    "+test=rst_walk",
     "+test=hreset",
     "+test=backpressure",
     "+test=registers",

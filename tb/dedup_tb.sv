@@ -94,6 +94,11 @@ module dedup_tb;
   int core_resets;
   int slices;
 
+  // Core edges since rst_core_n last rose, and the first of them that saw
+  // m_verdict_valid high
+  int core_run_edges;
+  int verdict_first_edge;
+
   // Verdict handshake. ready_mode 0 holds m_verdict_ready low, 1 high, and 2
   // drives it at random, high ready_percent of the time.
   int ready_mode;
@@ -190,7 +195,8 @@ module dedup_tb;
       @(posedge checking);
       forever begin
         @(posedge clk_rx[p]);
-        bench.source_edge(p, tvalid[p], tready[p], tlast[p], !rst_rx_n[p], core_in_reset, checking, core_cycle);
+        bench.source_edge(p, tvalid[p], tready[p], tlast[p], !rst_rx_n[p], core_in_reset, checking, core_cycle,
+                          $realtime);
         @(negedge clk_rx[p]);
         bench.source_drive(p, core_cycle, valid, data, keep, last, user);
         tvalid[p] = valid;
@@ -205,12 +211,23 @@ module dedup_tb;
   // ---------------------------------------------------------------------
   // Check the verdict port at every edge
 
+  // Edges after a core reset's release at which m_verdict_valid is still low
+  function automatic int verdict_low_edges();
+    return 263 + bench.sync_edges;
+  endfunction
+
   always @(posedge clk_core) begin
     core_cycle++;
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    core_run_edges = rst_core_n ? core_run_edges + 1 : 0;
+    if (core_run_edges == 1) verdict_first_edge = 0;
+    if (verdict_first_edge == 0 && core_run_edges > 0 && verdict_valid === 1'b1) verdict_first_edge = core_run_edges;
     if (checking) begin
       if (core_reset_edges >= 2 && verdict_valid !== 1'b0)
         fail($sformatf("m_verdict_valid is %b during core reset", verdict_valid));
+      if (core_run_edges > 0 && core_run_edges <= verdict_low_edges() && verdict_valid !== 1'b0)
+        fail($sformatf("m_verdict_valid is %b at edge %0d after the core reset, before the clearing walk can end",
+                       verdict_valid, core_run_edges));
       if (core_reset_edges == 0 && $isunknown(verdict_valid))
         fail("m_verdict_valid is unknown");
       if (held_valid && core_reset_edges == 0 && (verdict_valid !== 1'b1 || verdict_data !== held_data))
@@ -504,6 +521,7 @@ module dedup_tb;
     int resets;
     rst_core_n = 1'b1;
     core_in_reset = 0;
+    bench.core_release($realtime);
     bench.model.clear(core_cycle, bench.slice_period);
 
     // Check that every port showed the flush
@@ -527,17 +545,21 @@ module dedup_tb;
     core_reset_release();
   endtask
 
-  // Reset one port's rx domain between its edges. tvalid falls with it, so
-  // that no beat seems taken at the edge where the reset acts.
-  task automatic rx_reset(input int p, input int cycles);
+  // Reset one port's rx domain between its edges, and release it a given
+  // part of a period after an edge. tvalid falls with it, so that no beat
+  // seems taken at the edge where the reset acts.
+  task automatic rx_reset(input int p, input int cycles, input real phase = 0.25);
+    int resets;
     @(posedge clk_rx[p]);
     #(rx_period[p] / 4.0);
     rst_rx_n[p] = 1'b0;
     tvalid[p] = 1'b0;
     bench.rx_reset(p);
+    resets = core_resets;
     repeat (cycles) @(posedge clk_rx[p]);
-    #(rx_period[p] / 4.0);
+    #(rx_period[p] * phase);
     rst_rx_n[p] = 1'b1;
+    bench.rx_released(p, !core_in_reset && core_resets == resets);
   endtask
 
   // Release the resets and wait out the clearing walk
@@ -551,10 +573,14 @@ module dedup_tb;
     @(negedge hclk);
     hresetn = 1'b1;
     #0.7;
-    for (int p = 0; p < PORTS; p++) rst_rx_n[p] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      rst_rx_n[p] = 1'b1;
+      bench.rx_released(p, 0);
+    end
     #0.9;
     rst_core_n = 1'b1;
     core_in_reset = 0;
+    bench.core_release($realtime);
     bench.model.clear(core_cycle, bench.slice_period);
     wait_cycles(8);
     deadline = core_cycle + 2000;
@@ -568,21 +594,32 @@ module dedup_tb;
     note($sformatf("engine ready: %0d slices, current slice %0d", slices, slice));
   endtask
 
-  // Compare the counters with the bench's own counts
-  task automatic check_counters(input string when, input bit ports);
+  // Compare the counters with the bench's own counts. A port counter may
+  // also have taken the events that were open at a core reset's release.
+  task automatic check_counters(input string when);
     logic [31:0] value;
+    int low;
+    int high;
+    int packets;
+    int stalls;
     wait_cycles(16);
     expect_register(REG_VERDICTS, bench.count_verdicts, {"VERDICTS ", when});
     expect_register(REG_DROPS, bench.count_drops, {"DROPS ", when});
     expect_register(REG_EVICTIONS, bench.count_evictions, {"EVICTIONS ", when});
-    for (int i = 0; ports && i < 2 * PORTS; i++) begin
+    packets = 0;
+    stalls = 0;
+    for (int i = 0; i < 2 * PORTS; i++) begin
       ahb_read(i < PORTS ? REG_PACKETS + 4 * i : REG_STALLS + 4 * (i - PORTS), value);
-      if (value !== (i < PORTS ? bench.count_packets[i] : bench.count_stalls[i - PORTS]))
-        fail($sformatf("%s_%0d %s reads %0d, expected %0d", pick(i < PORTS, "PACKETS", "STALLS"), i % PORTS, when,
-                       value, i < PORTS ? bench.count_packets[i] : bench.count_stalls[i - PORTS]));
+      low = i < PORTS ? bench.count_packets[i] : bench.count_stalls[i - PORTS];
+      high = low + (i < PORTS ? bench.open_packets[i] : bench.open_stalls[i - PORTS]);
+      if (value < low || value > high)
+        fail($sformatf("%s_%0d %s reads %0d, expected %s", pick(i < PORTS, "PACKETS", "STALLS"), i % PORTS, when,
+                       value, low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high)));
+      if (i < PORTS) packets += value;
+      else stalls += value;
     end
-    note($sformatf("counters match %s: %0d verdicts, %0d drops, %0d evictions", when,
-                   bench.count_verdicts, bench.count_drops, bench.count_evictions));
+    note($sformatf("counters match %s: %0d verdicts, %0d drops, %0d evictions, %0d packets, %0d stall cycles",
+                   when, bench.count_verdicts, bench.count_drops, bench.count_evictions, packets, stalls));
   endtask
 
   // ---------------------------------------------------------------------
@@ -661,7 +698,7 @@ module dedup_tb;
     line = "workload: stall cycles per port:";
     for (int p = 0; p < PORTS; p++) line = {line, $sformatf(" %0d", bench.count_stalls[p])};
     note(line);
-    check_counters("after the workload", 1);
+    check_counters("after the workload");
 
     // Idle with the timer and walker running
     write_period(PERIOD_MIN);
@@ -840,7 +877,7 @@ module dedup_tb;
     wait_cycles(3000);
     stop_traffic();
     wait_quiet(4000);
-    check_counters("after the duplicates", 1);
+    check_counters("after the duplicates");
   endtask
 
   // Play a directed case file
@@ -939,7 +976,7 @@ module dedup_tb;
     end
     note($sformatf("%s: %0d frames checked, %0d drops, %0d evictions", path, frames, drops, evictions));
     wait_quiet(2000);
-    check_counters({"after ", path}, 1);
+    check_counters({"after ", path});
   endtask
 
   // Reset rx domains, each case on every port
@@ -947,7 +984,10 @@ module dedup_tb;
     int id;
     int ids [16];
     int got;
-    longint release_cycle;
+    longint taken;
+    real phases [3];
+
+    phases = '{0.1, 0.45, 0.8};
 
     note("rst_rx: each rx reset alone; queued signatures may be lost in order, later packets and other ports must not be");
     bench.set_traffic(14, 120, 4, 30, 0);
@@ -968,19 +1008,39 @@ module dedup_tb;
     stop_traffic();
     wait_quiet(6000);
 
-    // Reset an idle port, with a packet waiting for the release
-    note("rst_rx: each port reset while idle, a packet waiting at the release");
+    // Reset an idle port with a beat waiting from the release, released at
+    // three phases of its clock
+    note($sformatf("rst_rx: each port reset while idle with a beat waiting; tready low %0d edges, the beat taken at the next",
+                   bench.ready_low_edges()));
+    for (int p = 0; p < PORTS; p++)
+      foreach (phases[k]) begin
+        fork
+          rx_reset(p, 4 + k, phases[k]);
+          begin
+            wait (rst_rx_n[p] === 1'b0);
+            id = bench.new_packet(p, 30, 0, 1, 1);
+            send(id);
+          end
+        join
+        if (!bench.bound_armed[p]) fail("bench: the tready bound was not armed");
+        while (bench.packets[id].state < SENT) @(posedge clk_rx[p]);
+        taken = bench.packets[id].first_rx - bench.rx_release[p];
+        if (taken != bench.ready_low_edges() + 1 || !bench.ready_at_bound[p])
+          fail($sformatf("port %0d released %0.2f of a period after an edge: the waiting beat taken at edge %0d, expected %0d",
+                         p, phases[k], taken, bench.ready_low_edges() + 1));
+        wait_verdict(id, 2000);
+        wait_cycles(20);
+      end
+
+    // Check that an idle port's tready rises at the same edge
     for (int p = 0; p < PORTS; p++) begin
-      fork
-        rx_reset(p, 5);
-        begin
-          wait (rst_rx_n[p] === 1'b0);
-          id = bench.new_packet(p, 30, 0, 1, 1);
-          send(id);
-        end
-      join
-      wait_verdict(id, 2000);
+      rx_reset(p, 4, phases[p % 3]);
+      repeat (bench.ready_low_edges() + 2) @(posedge clk_rx[p]);
+      if (!bench.ready_at_bound[p])
+        fail($sformatf("s%0d_axis_tready low at edge %0d after its rx reset with the port idle", p,
+                       bench.ready_low_edges() + 1));
     end
+    check_counters("after the first beats");
 
     // Reset just after the port's last verdict, with the FIFO just emptied
     note("rst_rx: each port reset just after its last verdict");
@@ -1058,22 +1118,113 @@ module dedup_tb;
     note($sformatf("rst_rx: %0d of the 14 held packets got verdicts", got));
     if (got < 1) fail("no verdict for the signatures granted before the rx reset");
 
-    // Reset a port whose signature waits out the walk
-    note("rst_rx: port 2 reset with a signature landed during the clearing walk");
-    core_reset(8);
-    release_cycle = core_cycle;
-    id = bench.new_packet(2, 20, 0, 0, 1);
-    send(id);
-    while (bench.packets[id].state != SENT) @(posedge clk_core);
-    wait_cycles(30);
-    if (core_cycle - release_cycle > 180) fail("bench: the walk may be over before the rx reset");
-    rx_reset(2, 4);
-    bench.set_fate(id, MUST_LOSE);
-    ids[0] = bench.new_packet(2, 20, 0, 0, 1);
-    send(ids[0]);
-    wait_quiet(4000);
-    if (bench.packets[ids[0]].state != DONE) fail("no verdict for the packet after the rx reset");
-    check_counters("after the rx resets", 0);
+    check_counters("after the rx resets");
+  endtask
+
+  // Reset a port while its signatures wait out the clearing walk: one
+  // landed at the hub, one presented behind it and one queued. None was
+  // granted, so the flush must discard all three, the port's next packet
+  // must get its verdict, and no copy of the three may find an entry.
+  task automatic run_rst_walk();
+    int ids [3];
+    int other;
+    int landed;
+    int after;
+    int latency;
+    int busy;
+    int slice;
+    int count;
+    int copies [5];
+    longint release_cycle;
+    real phases [4];
+
+    phases = '{0.1, 0.35, 0.6, 0.85};
+    note("rst_walk: signatures landed, presented and queued during the clearing walk, then an rx reset of their port");
+
+    // Time lone packets, so that a wait that long after tlast leaves a signature landed
+    latency = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ids[0] = bench.new_packet(p, 20, 0, 1, 1);
+      send(ids[0]);
+      wait_verdict(ids[0], 500);
+      if (bench.packets[ids[0]].verdict_cycle - bench.packets[ids[0]].tlast_cycle > latency)
+        latency = bench.packets[ids[0]].verdict_cycle - bench.packets[ids[0]].tlast_cycle;
+      wait_cycles(20);
+    end
+    note($sformatf("rst_walk: tlast to verdict at most %0d cycles in an idle engine", latency));
+
+    for (int round = 0; round < PORTS + 2; round++) begin
+      automatic int p = round % PORTS;
+      other = (p + 3) % PORTS;
+
+      // Reset the core and release it at a phase of its own
+      @(posedge clk_core);
+      #(core_period / 4.0);
+      core_reset_assert();
+      wait_cycles(6);
+      @(posedge clk_core);
+      #(phases[round % 4] * core_period);
+      core_reset_release();
+      release_cycle = core_cycle;
+
+      // Send three packets on the port and one on another, once both
+      // ports' flushes have ended
+      while (bench.epoch_state[p] != 3 || bench.epoch_state[other] != 3) @(posedge clk_core);
+      for (int i = 0; i < 3; i++) begin
+        ids[i] = bench.new_packet(p, bench.rand_range(16, 28), 0, bench.rand_range(0, 2), 1);
+        send(ids[i]);
+      end
+      landed = bench.new_packet(other, 20, 0, 1, 1);
+      send(landed);
+      while (bench.packets[ids[2]].state != SENT) @(posedge clk_core);
+      wait_cycles(latency);
+
+      // Reset the port well inside the walk, or in its last cycles
+      if (round < PORTS) begin
+        while (core_cycle < release_cycle + 60 + 15 * round) @(posedge clk_core);
+        if (core_cycle - release_cycle > 200) fail("bench: the walk may end before the rx reset's flush");
+      end else begin
+        while (core_cycle < release_cycle + 250 + 6 * (round - PORTS)) @(posedge clk_core);
+      end
+      note($sformatf("rst_walk: port %0d reset %0d cycles after the core reset's release", p, core_cycle - release_cycle));
+      rx_reset(p, 4);
+      if (round < PORTS) begin
+        for (int i = 0; i < 3; i++) bench.set_fate(ids[i], MUST_LOSE);
+        read_status(busy, slice, count);
+        if (!busy) fail("bench: the clearing walk was over before the rx reset ended");
+      end else begin
+        for (int i = 0; i < 3; i++) bench.set_fate(ids[i], MAY_LOSE);
+      end
+
+      // Send the port's next packet, then wait for every verdict
+      after = bench.new_packet(p, 20, 0, 1, 1);
+      send(after);
+      wait_quiet(4000);
+      if (bench.packets[after].state != DONE) fail($sformatf("no verdict for the packet after port %0d's reset", p));
+      if (verdict_first_edge != verdict_low_edges() + 1)
+        fail($sformatf("first verdict after the core reset came at edge %0d, expected %0d with signatures landed",
+                       verdict_first_edge, verdict_low_edges() + 1));
+
+      // Look up copies: the discarded signatures were never written
+      for (int i = 0; i < 3; i++) copies[i] = bench.copy_packet(ids[i], (p + 1) % PORTS, 0);
+      copies[3] = bench.copy_packet(landed, (p + 5) % PORTS, 0);
+      copies[4] = bench.copy_packet(after, (p + 6) % PORTS, 0);
+      for (int i = 0; i < 5; i++) send(copies[i]);
+      wait_quiet(2000);
+      for (int i = 0; i < 3; i++)
+        if (bench.packets[copies[i]].verdict[VERDICT_DROP] != (bench.packets[ids[i]].state == DONE))
+          fail($sformatf("copy of %s, which %s, got verdict %08x", bench.describe(ids[i]),
+                         pick(bench.packets[ids[i]].state == DONE, "got its verdict", "the rx reset discarded"),
+                         bench.packets[copies[i]].verdict));
+      if (round >= PORTS)
+        note($sformatf("rst_walk: %0d of the three packets got verdicts",
+                       (bench.packets[ids[0]].state == DONE) + (bench.packets[ids[1]].state == DONE)
+                       + (bench.packets[ids[2]].state == DONE)));
+      if (!bench.packets[copies[3]].verdict[VERDICT_DROP] || !bench.packets[copies[4]].verdict[VERDICT_DROP])
+        fail($sformatf("copies of %s and %s, which got their verdicts, got %08x and %08x", bench.describe(landed),
+                       bench.describe(after), bench.packets[copies[3]].verdict, bench.packets[copies[4]].verdict));
+      check_counters($sformatf("after port %0d's reset in the walk", p));
+    end
   endtask
 
   // Reset the core in traffic, when idle, and twice in a row
@@ -1136,7 +1287,7 @@ module dedup_tb;
     // Check the reset values
     expect_register(REG_CTRL, CTRL_RESET, "CTRL after core reset");
     expect_register(REG_SLICE_PERIOD, SLICE_PERIOD_RESET, "SLICE_PERIOD after core reset");
-    check_counters("after the core reset", 0);
+    check_counters("after the core reset");
 
     // Fill every index over seven slices, reset, and expect keeps
     note("rst_core: a signature at every index over seven slices, a core reset, then every copy kept");
@@ -1166,7 +1317,7 @@ module dedup_tb;
     note("rst_core: core reset with every port idle, then 600 cycles with no verdict");
     core_reset(6);
     wait_cycles(600);
-    check_counters("after the idle core reset", 1);
+    check_counters("after the idle core reset");
 
     // Overlap resets with a flush in progress
     note("rst_core: two core resets in quick succession, then an rx reset inside a core reset");
@@ -1192,7 +1343,7 @@ module dedup_tb;
     wait_cycles(400);
     stop_traffic();
     wait_quiet(6000);
-    check_counters("after traffic resumed", 0);
+    check_counters("after traffic resumed");
 
     // Reset under back-to-back one-beat packets, with some longer copies of
     // earlier packets among them. Only two ports send, so that their FIFOs
@@ -1210,8 +1361,13 @@ module dedup_tb;
       wait_quiet(4000);
     end
     note($sformatf("rst_core: %0d packets lost to the resets under one-beat traffic", bench.count_lost));
-    check_counters("after the resets under one-beat traffic", 0);
+    check_counters("after the resets under one-beat traffic");
   endtask
+
+  // Edges of hclk after rst_core_n rises whose access still gets ERROR
+  function automatic int ahb_error_edges();
+    return bench.sync_edges;
+  endfunction
 
   // Reset the AHB-Lite slave alone, and access around core resets
   task automatic run_hreset();
@@ -1219,6 +1375,9 @@ module dedup_tb;
     logic [31:0] verdicts;
     bit error;
     int waits;
+    real phases [4];
+
+    phases = '{0.1, 0.35, 0.6, 0.85};
 
     note("hreset: hresetn alone keeps configuration and counters; accesses in the first cycle after it");
     write_ctrl(32'h5);
@@ -1244,7 +1403,7 @@ module dedup_tb;
     expect_register(REG_CTRL, 32'h5, "CTRL after hresetn");
     stop_traffic();
     wait_quiet(4000);
-    check_counters("after hresetn", 1);
+    check_counters("after hresetn");
 
     // Read in the first cycle after release
     @(negedge hclk);
@@ -1301,24 +1460,39 @@ module dedup_tb;
     if (value !== ID_VALUE) fail($sformatf("ID during core reset reads %08x", value));
     if (rst_core_n !== 1'b0) fail("bench: the core reset ended before the accesses");
 
-    // Access in the first cycle after the core reset
-    @(posedge clk_core);
-    #(core_period / 4.0);
-    core_reset_release();
-    ahb_transfer(0, REG_SLICE_PERIOD, 0, 3'd2, value, error, waits);
-    note($sformatf("hreset: read in the first cycle after the core reset: %s %08x",
-                   pick(error, "ERROR", "OKAY"), value));
-    if (!error && value !== SLICE_PERIOD_RESET)
-      fail($sformatf("SLICE_PERIOD right after core reset reads %08x", value));
-    ahb_transfer(1, REG_SLICE_PERIOD, 32'h3C0, 3'd2, value, error, waits);
-    note($sformatf("hreset: write in the next access: %s", pick(error, "ERROR", "OKAY")));
-    if (!error) begin
-      bench.slice_period = 32'h3C0;
-      bench.model.set_period(core_cycle, bench.slice_period);
-    end
-    expect_register(REG_SLICE_PERIOD, error ? SLICE_PERIOD_RESET : 32'h3C0, "SLICE_PERIOD after core reset");
+    // Release the core reset at four hclk phases. An access sampled at the
+    // last edge that must answer ERROR writes, and one at the next edge
+    // reads or writes.
+    note($sformatf("hreset: accesses at hclk edges %0d (ERROR) and %0d (OKAY) after rst_core_n rises, four phases",
+                   ahb_error_edges(), ahb_error_edges() + 1));
+    foreach (phases[k])
+      for (int side = 0; side < 2; side++) begin
+        if (!core_in_reset) begin
+          @(posedge clk_core);
+          #(core_period / 4.0);
+          core_reset_assert();
+          wait_cycles(6);
+        end
+        @(posedge hclk);
+        #(phases[k] * hclk_period);
+        core_reset_release();
+        repeat (ahb_error_edges() - 1 + side) @(posedge hclk);
+        ahb_transfer(side == 0 || k % 2 == 1, REG_SLICE_PERIOD, 32'h3C0 + k, 3'd2, value, error, waits);
+        if (error != (side == 0))
+          fail($sformatf("access at hclk edge %0d after rst_core_n rose %0.2f of a period after an edge ended %s",
+                         ahb_error_edges() + side, phases[k], pick(error, "ERROR", "OKAY")));
+        if (waits > 16) fail($sformatf("first access after the core reset took %0d wait cycles, over 16", waits));
+        if (side == 1 && k % 2 == 1) begin
+          bench.slice_period = 32'h3C0 + k;
+          bench.model.set_period(core_cycle, bench.slice_period);
+        end
+        if (side == 1 && k % 2 == 0 && value !== SLICE_PERIOD_RESET)
+          fail($sformatf("SLICE_PERIOD in the first access after the core reset reads %08x", value));
+        expect_register(REG_SLICE_PERIOD, (side == 1 && k % 2 == 1) ? 32'h3C0 + k : SLICE_PERIOD_RESET,
+                        "SLICE_PERIOD after the first access");
+      end
     expect_register(REG_CTRL, CTRL_RESET, "CTRL after core reset");
-    check_counters("after the core reset", 1);
+    check_counters("after the core resets");
 
     // Check that traffic still flows
     start_traffic(0, 3);
@@ -1377,7 +1551,7 @@ module dedup_tb;
     wait_cycles(300);
     bench.auto_traffic[2] = 0;
     wait_quiet(4000);
-    check_counters("after backpressure", 1);
+    check_counters("after backpressure");
   endtask
 
   // Check registers, counters and bypass
@@ -1405,7 +1579,7 @@ module dedup_tb;
     ahb_read(REG_STATUS, value);
     if (value[0] || value[11:8] != slices || value[7:4] >= slices || value[31:12] != 0 || value[3:1] != 0)
       fail($sformatf("STATUS reads %08x", value));
-    check_counters("at reset", 1);
+    check_counters("at reset");
 
     // Write the RW fields
     write_ctrl(32'hFFFF_FFFF);
@@ -1439,7 +1613,7 @@ module dedup_tb;
     expect_register(REG_ID, ID_VALUE, "ID after a write");
     expect_register(REG_CTRL, 32'h7, "CTRL after writes elsewhere");
     expect_register(REG_SLICE_PERIOD, 1500, "SLICE_PERIOD after writes elsewhere");
-    check_counters("after writes to read-only registers", 1);
+    check_counters("after writes to read-only registers");
 
     // Read right behind a write
     note("registers: transfers back to back, the read's address phase in the write's data phase");
@@ -1488,7 +1662,7 @@ module dedup_tb;
     wait_cycles(1500);
     stop_traffic();
     wait_quiet(4000);
-    check_counters("after traffic", 1);
+    check_counters("after traffic");
 
     // Fill one row past four ways
     note("registers: five misses into one row of a fresh slice, then copies of the evicted and kept tags");
@@ -1502,7 +1676,7 @@ module dedup_tb;
     for (int i = 0; i < 6; i++) send(bench.copy_packet(ids[i], 7, 0));
     wait_quiet(4000);
     if (bench.count_evictions < 2) fail($sformatf("%0d evictions from six misses into one row", bench.count_evictions));
-    check_counters("after evictions", 1);
+    check_counters("after evictions");
 
     // Count rollovers at 512 cycles
     write_period(PERIOD_MIN);
@@ -1520,12 +1694,12 @@ module dedup_tb;
     // Clear the counters
     note("registers: COUNTER_CLEAR");
     ahb_write(REG_COUNTER_CLEAR, 32'h2);
-    check_counters("after writing 2 to COUNTER_CLEAR", 1);
+    check_counters("after writing 2 to COUNTER_CLEAR");
     ahb_write(REG_COUNTER_CLEAR, 32'h1);
     bench.clear_counts();
     ahb_read(REG_ROLLOVERS, value);
     if (value > 1) fail($sformatf("ROLLOVERS reads %0d after the clear", value));
-    check_counters("after the clear", 1);
+    check_counters("after the clear");
 
     // Disable the engine
     note("registers: CTRL.ENABLE clear gives bypass keeps and leaves the window alone");
@@ -1547,7 +1721,7 @@ module dedup_tb;
     write_ctrl(32'h7);
     for (int i = 0; i < 8; i++) send(bench.copy_packet(ids[i], i, 0));
     wait_quiet(2000);
-    check_counters("after the disabled stretch", 1);
+    check_counters("after the disabled stretch");
   endtask
 
   // Check the slice timer and the window's ends
@@ -1566,8 +1740,13 @@ module dedup_tb;
     int guaranteed;
     int longest;
     int periods [3];
+    int moved [4];
+    int rows [INDEXES];
+    int drops;
+    longint start;
 
     periods = '{700, 1337, 2000};
+    moved = '{531, 600, 515, 577};
     note($sformatf("rollover: SLICE_PERIOD %0d, STATUS advancing one slice a period, ROLLOVERS", PERIOD_MIN));
     write_period(PERIOD_MIN);
     wait_rollover(3 * PERIOD_MIN);
@@ -1670,7 +1849,31 @@ module dedup_tb;
     note($sformatf("rollover: %0d copies within %0d cycles of each end (%0d inside, %0d past)",
                    dropped + kept, 16, dropped, kept));
     if (dropped < 3 || kept < 3) fail("could not place enough copies near the window's ends");
-    check_counters("after the rollovers", 1);
+
+    // Store a signature at every index, move SLICE_PERIOD at each of the
+    // next rollovers so that the walks start at other points of the
+    // traffic, and look every signature up again once its slice has been
+    // retired, cleared and reused
+    note($sformatf("rollover: a signature at every index, SLICE_PERIOD moved at %0d rollovers, then every copy kept",
+                   slices + 2));
+    write_period(PERIOD_MIN);
+    wait_rollover(3 * PERIOD_MIN);
+    start = core_cycle;
+    for (int i = 0; i < INDEXES; i++) begin
+      rows[i] = bench.new_packet_at(i % PORTS, bench.rand_range(16, 28), bench.rand_range(0, 2), i);
+      send_at(rows[i], start + i);
+    end
+    wait_quiet(4000);
+    for (int k = 0; k < slices + 2; k++) begin
+      write_period(moved[k % 4]);
+      wait_rollover(3 * PERIOD_MAX);
+    end
+    drops = bench.count_drops;
+    for (int i = 0; i < INDEXES; i++) send(bench.copy_packet(rows[i], (i + 3) % PORTS, 0));
+    wait_quiet(8000);
+    if (bench.count_drops != drops)
+      fail($sformatf("%0d copies dropped after their slices were cleared and reused", bench.count_drops - drops));
+    check_counters("after the rollovers");
   endtask
 
   // Run the engine with test_mode high and scan_en low. Every gate is then
@@ -1710,7 +1913,7 @@ module dedup_tb;
       send(ids[p]);
     end
     wait_quiet(2000);
-    check_counters("in test mode", 0);
+    check_counters("in test mode");
   endtask
 
   task automatic run_test(input string name);
@@ -1721,6 +1924,7 @@ module dedup_tb;
       "rows": run_cases("tests/cases/rows.hex");
       "rst_rx": run_rst_rx();
       "rst_core": run_rst_core();
+      "rst_walk": run_rst_walk();
       "hreset": run_hreset();
       "backpressure": run_backpressure();
       "registers": run_registers();
@@ -1744,6 +1948,8 @@ module dedup_tb;
     ready_percent = 50;
     ready_high_run = 0;
     core_reset_edges = 0;
+    core_run_edges = 0;
+    verdict_first_edge = 0;
     held_valid = 0;
     held_data = '0;
     ahb_busy = 0;
@@ -1777,6 +1983,8 @@ module dedup_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     test_mode = test_name == "test_mode";
+    bench.sync_edges = test_mode ? 0 : 2;
+    bench.core_period_ns = core_period;
     if (crc_of_text("123456789", POLY_CRC32) != 32'hCBF4_3926 ||
         crc_of_text("123456789", POLY_CRC32C) != 32'hE306_9283)
       fail("bench: CRC check values are wrong");

@@ -438,14 +438,28 @@ package dedup_tb_pkg;
     longint last_verdict_cycle;
     bit lost_gap [PORTS];
 
-    // Counts since the last core reset or counter clear
+    // Counts since the last core reset or counter clear. A port event in
+    // the last cycles before a core reset's release may or may not count,
+    // and open_* counts those.
     int count_verdicts;
     int count_drops;
     int count_evictions;
     int count_bypass;
     int count_packets [PORTS];
     int count_stalls [PORTS];
+    int open_packets [PORTS];
+    int open_stalls [PORTS];
     int count_lost;
+
+    // Event lines of each port, and the last event that a core reset hid
+    bit line_packet [PORTS];
+    bit line_stall [PORTS];
+    real hidden_packet_ns [PORTS];
+    real hidden_stall_ns [PORTS];
+
+    // Reset synchronizer depth, 0 in test mode where they are bypassed
+    int sync_edges;
+    real core_period_ns;
 
     // Sources
     longint rx_cycle [PORTS];
@@ -456,6 +470,12 @@ package dedup_tb_pkg;
     bit source_hold [PORTS];
     bit auto_traffic [PORTS];
     int rx_reset_edges [PORTS];
+
+    // Release of each port's rx reset, as the port's edge count then.
+    // bound_armed holds while the core domain has run since the assertion.
+    longint rx_release [PORTS];
+    bit bound_armed [PORTS];
+    bit ready_at_bound [PORTS];
 
     // Flush after a core reset, in rx cycles of each port. epoch_state is 1
     // until tready falls, 2 until it rises again, then 3.
@@ -507,9 +527,18 @@ package dedup_tb_pkg;
         source_hold[p] = 0;
         auto_traffic[p] = 0;
         rx_reset_edges[p] = 0;
+        rx_release[p] = 0;
+        bound_armed[p] = 0;
+        ready_at_bound[p] = 0;
+        line_packet[p] = 0;
+        line_stall[p] = 0;
+        hidden_packet_ns[p] = -1.0e9;
+        hidden_stall_ns[p] = -1.0e9;
         epoch_state[p] = 0;
         lost_gap[p] = 0;
       end
+      sync_edges = 2;
+      core_period_ns = 0.84;
       foreach (steer_count[i]) steer_count[i] = 0;
       set_traffic(16, 32, 0, 40, 1);
       defaults(0);
@@ -543,6 +572,8 @@ package dedup_tb_pkg;
       for (int p = 0; p < PORTS; p++) begin
         count_packets[p] = 0;
         count_stalls[p] = 0;
+        open_packets[p] = 0;
+        open_stalls[p] = 0;
       end
     endfunction
 
@@ -878,17 +909,81 @@ package dedup_tb_pkg;
     // -------------------------------------------------------------------
     // Sources
 
+    // Edges after an rx reset's release at which tready is still low
+    function int ready_low_edges();
+      return 6 + sync_edges;
+    endfunction
+
+    // Count an event of a port's line as the counter will see it. While the
+    // core domain is in reset nothing counts, but the line still toggles.
+    function void port_event(int p, bit stall, bit core_in_reset, real now_ns);
+      if (core_in_reset) begin
+        if (stall) hidden_stall_ns[p] = now_ns;
+        else hidden_packet_ns[p] = now_ns;
+      end else if (stall) begin
+        count_stalls[p]++;
+      end else begin
+        count_packets[p]++;
+      end
+    endfunction
+
+    // Open the count of events just before a core reset's release. The
+    // counters take events from the last core edge before the release on,
+    // or from three edges before it with the synchronizers bypassed.
+    function void core_release(real now_ns);
+      real window;
+      window = (3 - sync_edges) * core_period_ns + 0.01;
+      for (int p = 0; p < PORTS; p++) begin
+        if (now_ns - hidden_packet_ns[p] < window) open_packets[p]++;
+        if (now_ns - hidden_stall_ns[p] < window) open_stalls[p]++;
+      end
+    endfunction
+
+    // Note the release of a port's rx reset
+    function void rx_released(int p, bit armed);
+      rx_release[p] = rx_cycle[p];
+      bound_armed[p] = armed;
+      ready_at_bound[p] = 0;
+    endfunction
+
     // Sample a port at its rising edge
     function void source_edge(int p, logic valid, logic ready, logic last, logic in_reset,
-                              bit core_in_reset, bit checking, longint now);
+                              bit core_in_reset, bit checking, longint now, real now_ns);
       int id;
+      longint since;
+      bit held;
       rx_cycle[p]++;
       rx_reset_edges[p] = in_reset ? rx_reset_edges[p] + 1 : 0;
+      since = in_reset ? 0 : rx_cycle[p] - rx_release[p];
       if (checking && rx_reset_edges[p] >= 2 && ready !== 1'b0)
         complain($sformatf("s%0d_axis_tready is %b during its rx reset", p, ready));
       if (checking && !in_reset && !core_in_reset && $isunknown(ready))
         complain($sformatf("s%0d_axis_tready is unknown", p));
-      if (valid === 1'b1 && ready !== 1'b1 && !in_reset && !core_in_reset) count_stalls[p]++;
+
+      // Hold tready low through the flush after an rx reset
+      if (checking && bound_armed[p] && since >= 1 && since <= ready_low_edges() && ready !== 1'b0)
+        complain($sformatf("s%0d_axis_tready is %b at edge %0d after its rx reset, before the flush can end",
+                           p, ready, since));
+      if (since == ready_low_edges() + 1) ready_at_bound[p] = ready === 1'b1;
+
+      // Follow the event lines. The port's synchronized reset holds them at
+      // 0 for a few edges after the pin.
+      held = in_reset || since <= sync_edges;
+      if (held) begin
+        if (line_packet[p]) port_event(p, 0, core_in_reset, now_ns);
+        if (line_stall[p]) port_event(p, 1, core_in_reset, now_ns);
+        line_packet[p] = 0;
+        line_stall[p] = 0;
+      end else begin
+        if (valid === 1'b1 && ready !== 1'b1) begin
+          line_stall[p] = !line_stall[p];
+          port_event(p, 1, core_in_reset, now_ns);
+        end
+        if (valid === 1'b1 && ready === 1'b1 && last === 1'b1) begin
+          line_packet[p] = !line_packet[p];
+          port_event(p, 0, core_in_reset, now_ns);
+        end
+      end
 
       // Follow the flush after a core reset
       if (epoch_state[p] == 1 && ready !== 1'b1) begin
@@ -907,7 +1002,6 @@ package dedup_tb_pkg;
           packets[id].tlast_rx = rx_cycle[p];
           packets[id].tlast_cycle = now;
           packets[id].state = SENT;
-          count_packets[p]++;
           pending[p].push_back(id);
           if (epoch_state[p] != 0) classify(id);
           source_id[p] = -1;
@@ -983,6 +1077,7 @@ package dedup_tb_pkg;
     function void core_reset(longint now);
       int id;
       for (int p = 0; p < PORTS; p++) begin
+        bound_armed[p] = 0;
         epoch_state[p] = 1;
         epoch_reset_rx[p] = rx_cycle[p];
         for (int i = 0; i < pending[p].size(); i++) begin
