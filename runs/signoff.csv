@@ -5,19 +5,19 @@ dedup_port,bench_idle_start_ns,5777.3
 dedup_port,bench_load_end_ns,5170.1
 dedup_port,bench_load_start_ns,970.1
 dedup_port,bench_lookup_mpps,595.24
-dedup_port,cell_area_um2,3074.06
+dedup_port,cell_area_um2,2885.66
 dedup_port,core_area_um2,4466.61
 dedup_port,die_area_um2,4771.51
 dedup_port,excepted_endpoints,504
 dedup_port,exceptions,23
-dedup_port,hold_slack_ns,0.019199
+dedup_port,hold_slack_ns,0.018886
 dedup_port,max_delays_ns,20.698
 dedup_port,period_ns,0.84
-dedup_port,power_mw,1.57728
-dedup_port,setup_slack_ns,0.126607
+dedup_port,power_mw,1.53463
+dedup_port,setup_slack_ns,0.113139
 dedup_port,synth_cells,15780
 dedup_port,timed_endpoints,10130
-dedup_port,wire_length_um,134717
+dedup_port,wire_length_um,132795
 dedup_top,bench_cycles,8431
 dedup_top,bench_idle_end_ns,7066.8
 dedup_top,bench_idle_start_ns,5777.3
