@@ -58,8 +58,10 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/dedup_top_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_SP
 	@grep -h "^handoff: .*\(leaf latency\|ports with budgets\)" $(HANDOFF_WORK)/$*/sdc.log | sed 's/^handoff: /handoff-sdc: /'
 
 # Read each one back on the routed top with sign-off's derates
-# It fails where a port has more slack than at sign-off, and takes the SDC out of the views.
-HANDOFF_TOLERANCE ?= 0.05
+# It fails where a port has more slack than at sign-off, and takes the SDC out of the views. The tolerance
+# allows for a transition at the pin in place of sign-off's driving cell, which moved the first cell's delay
+# by up to 0.3 ps on the routed top of this revision.
+HANDOFF_TOLERANCE ?= 0.5
 
 $(HANDOFF_WORK)/%/routed.txt: $(HANDOFF_DIR)/dedup_top_%.sdc scripts/handoff_readback.tcl
 	@echo "handoff-sdc: dedup_top_$*.sdc on the routed top against sign-off"

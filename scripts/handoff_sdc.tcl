@@ -127,6 +127,7 @@ set loads {}
 set exceptions {}
 set derates {}
 set driving_cells 0
+set driver_options {}
 foreach record $records {
   lassign $record command words
   switch -- $command {
@@ -170,6 +171,8 @@ foreach record $records {
     }
     set_driving_cell {
       incr driving_cells
+      lassign [parse $words {} {-lib_cell -pin -from_pin -library -input_transition_rise -input_transition_fall}] options
+      lappend driver_options $options
     }
     set_timing_derate {
       lappend derates $words
@@ -641,12 +644,14 @@ if {[llength $bare_inputs]} {
   puts $out ""
   puts $out "# Inputs without a budget"
   comment $out "Sign-off gives these no input delay. An exception below bounds each reset, and case analysis holds the\
-    test controls. Their transition is the one sign-off assumed."
-  set object [get_ports $bare_inputs]
-  set slew_max [tcl::mathfunc::max {*}[lmap port $object { expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])} }]]
-  set slew_min [tcl::mathfunc::min {*}[lmap port $object { expr {min([get_property $port slew_min_rise], [get_property $port slew_min_fall])} }]]
-  puts $out "set_input_transition -max [number $slew_max up] [port_list $bare_inputs]"
-  puts $out "set_input_transition -min [number $slew_min down] [port_list $bare_inputs]"
+    test controls. They keep the driver that sign-off assumed, since a bound from the pin has no input delay that\
+    could hold the driver's delay."
+  set drivers [lsort -unique $driver_options]
+  if {[llength $drivers] != 1 || ![dict exists [lindex $drivers 0] -lib_cell]} {
+    fail "$session, the inputs without a budget need one driving cell, and sign-off gives [llength $drivers]"
+  }
+  set driver [lindex $drivers 0]
+  puts $out "set_driving_cell [join [lmap {option value} $driver { list $option $value }]] [port_list $bare_inputs]"
 }
 
 # Exceptions other than case analysis, each with its reason

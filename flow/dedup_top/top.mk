@@ -267,7 +267,7 @@ $(TOP_VIEWS_DIR)/dedup_top.lef: $(TOP_BUILD)/views.sha256
 	@cp $(TOP_SHIFT_SDC) $(TOP_VIEWS_DIR)/dedup_top_shift.sdc
 	@grep -h "^views: " $(addprefix $(TOP_VIEWS_DIR)/,slow.log typical.log fast.log) | sed 's/^views: /views-top: /'
 
-views-top: $(TOP_VIEWS_DIR)/dedup_top.lef
+views-top: $(TOP_VIEWS_DIR)/dedup_top.lef handoff-sdc
 
 # Picture of the routed top
 TOP_ROUTED_IMAGE ?= doc/img/dedup_top_routed.png
