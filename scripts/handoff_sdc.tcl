@@ -127,7 +127,6 @@ set loads {}
 set exceptions {}
 set derates {}
 set driving_cells 0
-set driver_options {}
 foreach record $records {
   lassign $record command words
   switch -- $command {
@@ -171,8 +170,6 @@ foreach record $records {
     }
     set_driving_cell {
       incr driving_cells
-      lassign [parse $words {} {-lib_cell -pin -from_pin -library -input_transition_rise -input_transition_fall}] options
-      lappend driver_options $options
     }
     set_timing_derate {
       lappend derates $words
@@ -643,15 +640,14 @@ foreach port $unbudgeted {
 if {[llength $bare_inputs]} {
   puts $out ""
   puts $out "# Inputs without a budget"
-  comment $out "Sign-off gives these no input delay. An exception below bounds each reset, and case analysis holds the\
-    test controls. They keep the driver that sign-off assumed, since a bound from the pin has no input delay that\
-    could hold the driver's delay."
-  set drivers [lsort -unique $driver_options]
-  if {[llength $drivers] != 1 || ![dict exists [lindex $drivers 0] -lib_cell]} {
-    fail "$session, the inputs without a budget need one driving cell, and sign-off gives [llength $drivers]"
-  }
-  set driver [lindex $drivers 0]
-  puts $out "set_driving_cell [join [lmap {option value} $driver { list $option $value }]] [port_list $bare_inputs]"
+  comment $out "Sign-off gives these no input delay. An exception below bounds each reset, less the delay of the\
+    driver that sign-off puts after the pin, and case analysis holds the test controls. Their transition is the one\
+    sign-off assumed."
+  set object [get_ports $bare_inputs]
+  set slew_max [tcl::mathfunc::max {*}[lmap port $object { expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])} }]]
+  set slew_min [tcl::mathfunc::min {*}[lmap port $object { expr {min([get_property $port slew_min_rise], [get_property $port slew_min_fall])} }]]
+  puts $out "set_input_transition -max [number $slew_max up] [port_list $bare_inputs]"
+  puts $out "set_input_transition -min [number $slew_min down] [port_list $bare_inputs]"
 }
 
 # Exceptions other than case analysis, each with its reason
@@ -671,9 +667,22 @@ foreach record $exceptions {
   if {$text eq ""} {
     fail "$session, no reason for the exception: $command $words"
   }
+  # A bound from inputs without a budget gives up the delay of the driver that sign-off puts after their pins,
+  # since the hand-off has a transition there and no input delay could hold it
+  if {$command eq "set_max_delay" && [llength $from] && [llength [names $from ports]] == [llength $from]
+      && [llength [lmap port [names $from ports] { expr {$port in $bare_inputs ? $port : [continue]} }]] == [llength $from]} {
+    set driver 0.0
+    foreach port [names $from ports] {
+      dict for {edge arrival} [port_arrival [get_ports $port] max] {
+        set driver [expr {max($driver, $arrival)}]
+      }
+    }
+    set value [expr {$value - [number $driver up]}]
+    set text "$text The bound is less the driver's [number $driver up] ps."
+  }
   set line $command
   if {$command in {set_max_delay set_min_delay set_multicycle_path}} {
-    append line " [number $value]"
+    append line " [number $value [expr {$command eq "set_max_delay" ? "down" : ""}]]"
   }
   foreach flag {-setup -hold -rise -fall -ignore_clock_latency -start -end} {
     if {[dict exists $options $flag]} { append line " $flag" }
