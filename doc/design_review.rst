@@ -40,24 +40,26 @@ the routed figures come from commit ``6a3ad13``.
      - high
      - Only the gates are early; every ungated flop hangs on a branch
        balanced into the leaf window.
-     - Routed top (run record Top routed to GDS at 840 ps): the ungated
-       branch lands inside the leaf window with
-       the gated ones. Flat timing of both levels with extracted wires
-       (run record Flat timing of the routed top): every gate enable
-       meets setup at SS by at least 144.0 ps and hold at FF by at
-       least 263.7 ps, with no exception.
+     - Routed top of ``7905804`` on the partitions of ``52d4be7``: the
+       trim's last measure (``eco-top`` in ``make finish-top``) puts the
+       ungated branch in the leaf window with the gated ones, 513.2 to
+       552.3 ps nominal.
+       Flat timing of both levels with extracted wires (``make
+       flat-clocks``, run record Flat timing of the routed top): every
+       gate enable meets setup at SS by at least 120.4 ps and hold at
+       FF by at least 270.3 ps, and no exception bounds any of them.
    * - DR-3
      - A leaf window of 470 to 570 ps breaks the 590 ps insertion and
        100 ps skew limits once derates apply.
      - high
      - Nominal window 505 to 560 ps (specification, Clock trunk and
        gates).
-     - Routed top with extracted wires at SS with derates:
-       ``clock_report.tcl`` gives the latest leaf at 583.8 ps and 78.5 ps
-       of skew after the common path, with leaves at 512.0 to 556.0 ps
-       nominal (run record Top routed to GDS at 840 ps); flat timing of
-       both levels gives 583.8 ps and 84.6 ps over all 6,145 leaves
-       (run record Flat timing of the routed top).
+     - Routed top of ``7905804`` with extracted wires at SS with
+       derates (``make clock-report-routed-top``): latest leaf at
+       581.4 ps and 76.4 ps of skew after the common path, leaves at
+       511.6 to 553.7 ps nominal. Flat timing of both levels (``make
+       flat-clocks``) gives the same 581.4 ps and 76.4 ps over all 6,145
+       leaves, and 318.7 ps and 50.7 ps at FF.
    * - DR-4
      - Partition register to arbiter across 170 um plus an 8-way grant
        and select does not fit one cycle.
@@ -67,9 +69,9 @@ the routed figures come from commit ``6a3ad13``.
      - Assertion in the landing registers that no entry is granted twice
        (every run). Placed timing at SS with ideal clocks (run record Top
        placement at 840 ps): partition to landing +150.4 ps, landing to
-       arbiter +107.0 ps. Routed top with its tree and extracted wires
-       (``make paths-routed-top``, run record Top routed to GDS at
-       840 ps): +146.1 ps and +44.3 ps.
+       arbiter +107.0 ps. Routed top of ``7905804`` with its tree and
+       extracted wires (``make paths-routed-top``): +145.2 ps and
+       +86.6 ps.
    * - DR-5
      - A reset of one FIFO side alone leaves the other side with stale
        pointers and replays old signatures.
@@ -116,8 +118,8 @@ the routed figures come from commit ``6a3ad13``.
        LVT.
      - Placed timing at SS with ideal clocks (run record Top placement
        at 840 ps): worst hit OR to a bank's ``we_in`` +178.4 ps over all
-       20 banks. Routed top with its tree and extracted wires
-       (``make paths-routed-top``): +134.3 ps.
+       20 banks. Routed top of ``7905804`` with its tree and extracted
+       wires (``make paths-routed-top``): +114.6 ps.
    * - DR-11
      - Stalling the receive copy is normal operation, and ``tready`` had
        no output budget.
@@ -149,8 +151,10 @@ the routed figures come from commit ``6a3ad13``.
      - The flush clears the port's landing register, a ``sig_ready``
        during a flush is ignored, and the acknowledge waits for both.
      - ``test=rst_rx`` (reset with signatures landed and queued behind
-       a held verdict port, then traffic again). The variant with a
-       signature landed during the init walk has no run of its own.
+       a held verdict port, then traffic again) and ``test=rst_walk``
+       (a signature landed at the hub during the clearing walk, one
+       behind it and one queued, then an rx reset of that port; none of
+       the three gets a verdict, no stale entry is found later).
    * - DR-15
      - A signature whose folded tag is zero matches every empty way.
      - medium

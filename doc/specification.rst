@@ -34,8 +34,12 @@ The engine is built in ASAP7 at a 1.19 GHz core clock. It has two levels:
        bridge, configuration and counters
 
 ``SLICES`` is a parameter of ``dedup_top``, accepted from 6 to 10. It is
-10, the value that brings the engine nearest its planned size of about
-210,000 placed cells (see the run records), so the top holds 20 banks.
+10, so the top holds 20 banks. The first plan gave the engine about
+210,000 placed cells, and 10 slices, the most accepted, came nearest it
+(206,767 cells routed). Hold repair at the partitions' stream inputs then
+shrank by about 1,400 cells a partition (run record Hold repair at the
+partition's stream inputs), and the planned size is now about 190,000
+placed cells: eight partitions of about 19,600 and a top of about 32,600.
 Ports and registers are listed in the Dhaulagiri-DEDUP interface
 specification.
 

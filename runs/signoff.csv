@@ -24,16 +24,16 @@ dedup_top,bench_idle_start_ns,5777.3
 dedup_top,bench_load_end_ns,5170.1
 dedup_top,bench_load_start_ns,970.1
 dedup_top,bench_lookup_mpps,595.24
-dedup_top,cell_area_um2,4817.06
+dedup_top,cell_area_um2,4710.42
 dedup_top,core_area_um2,109552
 dedup_top,die_area_um2,112412
 dedup_top,excepted_endpoints,2412
 dedup_top,exceptions,25
-dedup_top,hold_slack_ns,0.013482
+dedup_top,hold_slack_ns,0.013272
 dedup_top,max_delays_ns,15.979
 dedup_top,period_ns,0.84
-dedup_top,power_mw,181.296
-dedup_top,setup_slack_ns,0.006846
-dedup_top,synth_cells,23009
+dedup_top,power_mw,181.13
+dedup_top,setup_slack_ns,0.046983
+dedup_top,synth_cells,22976
 dedup_top,timed_endpoints,31779
-dedup_top,wire_length_um,415134
+dedup_top,wire_length_um,411165
