@@ -4,7 +4,7 @@ Bench runs for the review and the survivors
 The top-level testbench (``tb/dedup_tb.sv``) drives every pin of
 ``dedup_top`` and judges it against the Dhaulagiri-DEDUP interface
 specification. The RTL is that of commit ``1962e33``, unchanged. The
-bench of this revision adds a twelfth run, exact checks of the first
+bench of ``910433d`` adds a twelfth run, exact checks of the first
 access after each reset, exact checks of ``PACKETS_N`` and ``STALLS_N``
 through resets, and a walker test. Twelve runs is the most that the
 sign-off command takes. All twelve take 4.6 s in Verilator, against

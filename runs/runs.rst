@@ -194,9 +194,19 @@ record on top.
      - 0
      - 0
      - 4,817 um2 at sign-off
+   * - ``dedup_port``, gate at the pin, early branch for the stream
+       input register, delay cells in hold repair
+     - ``52d4be7``
+     - GDS, full sign-off
+     - 111.6 ps (113.1 ps)
+     - 0 (0)
+     - 18.9 ps (18.9 ps)
+     - 0
+     - 0
+     - 2,886 um2 at sign-off
    * - ``dedup_top`` and ``dedup_port``, bench runs for the review and
        the survivors
-     - this revision
+     - ``910433d``
      - bench, coverage and mutants
      - -
      - -
@@ -204,9 +214,23 @@ record on top.
      - -
      - -
      - -
+   * - ``dedup_top``, trim as an ECO stage, hold repair keeping 30 ps of
+       setup, on the partition of ``52d4be7``
+     - ``7905804``
+     - GDS, full sign-off
+     - 44.5 ps (47.0 ps)
+     - 0 (0)
+     - 14.2 ps (13.3 ps)
+     - 0
+     - 0
+     - 4,710 um2 at sign-off
 
 The runs of the partition's first route are described in the run record
 *First route of the port partition*, the top's in *Top placement at 840
-ps*, *Top clock tree* and *Top routed to GDS at 840 ps*. The top's runs
+ps*, *Top clock tree* and *Top routed to GDS at 840 ps*. The rebuilt
+partition of ``52d4be7`` is described in *Hold repair at the partition's
+stream inputs*, the top of ``7905804`` in *Top clock trim and verdict
+path*, and the bench runs of ``910433d`` in *Bench runs for the review and
+the survivors*. The top's runs
 from ``a04db76*`` were built in a second build folder
 (``TOP_BUILD=build/flow-top2``).

@@ -2,7 +2,7 @@ Top clock trim and verdict path
 ===============================
 
 These runs rebuilt ``dedup_top`` from synthesis to its final database
-twice, once with the top's flow as committed and once with this revision,
+twice, once with the top's flow as committed and once with the flow of ``7905804``,
 both around the partition's routed views written by the flow of commit
 ``52d4be7``. The partition itself was not rebuilt: make got ``-o`` for its
 four views and its GDS. You repeat the second run with::
@@ -24,7 +24,7 @@ Result
    * - Figure
      - Limit
      - Committed flow
-     - This revision
+     - ``7905804``
      - Make target
    * - ``clk_core`` insertion, latest leaf, 5% late derate
      - 590 ps
@@ -176,7 +176,7 @@ with the same repair and trim, and both were worse:
      - Landing to arbiter
      - Insertion
      - Leaf window
-   * - One box for the register block and verdict output (this revision)
+   * - One box for the register block and verdict output (``7905804``)
      - +47.3 ps
      - +86.6 ps
      - 581.4 ps
