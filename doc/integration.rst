@@ -82,8 +82,8 @@ Constraints
 -----------
 
 Sign-off counts every port budget from the mean arrival of the port's
-clock at the engine's registers, through a procedure that the sign-off command supplies
-that the hand-off does not need. ``make handoff-sdc`` times the routed top
+clock at the engine's registers, through a procedure of the sign-off
+command, which the hand-off does not need. ``make handoff-sdc`` times the routed top
 with the sign-off constraints of each mode and corner, and writes the
 result as a plain SDC with every budget turned into a number at the pin,
 counted from the clock at the copy's own clock pin. The files hold no
