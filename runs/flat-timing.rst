@@ -231,8 +231,9 @@ Typical corner and clock figures in every mode
 
 This run added the typical corner to flat timing and measured the clock
 figures at SS and FF in both modes, on the routed top of ``6a3ad13`` and
-the routed partition of ``0cd90af``, with the scripts of ``52d4be7``'s
-successor that added these sessions. You repeat it with::
+the routed partition of ``0cd90af``, with the scripts of ``edc68b1``,
+which added these sessions. The same sessions on the release layouts are
+in runs/release-1.0.rst. You repeat it with::
 
    make flat-timing FLAT=build/flat-c THREADS=2
    make flat-clocks FLAT=build/flat-c THREADS=2
