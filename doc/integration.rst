@@ -92,8 +92,10 @@ Mode shift has files of its own.
 
 Each file states at its head the latency behind the clock pin that its
 numbers assume. An input's number is its budget plus that latency plus
-the delay of the ``BUFx4`` driver that sign-off puts on every input. An
-output's number is its budget less the latency. The late latency serves
+the delay of the ``BUFx4`` driver that sign-off puts on every input, and
+0.5 ps more on each side for the transition that stands in the driver's
+place (behind a ramp the wire from the pin was up to 0.3 ps faster than
+behind the driver). An output's number is its budget less the latency. The late latency serves
 an input's setup and an output's hold, the early one an input's hold and
 an output's setup. Both include sign-off's derates.
 
@@ -173,21 +175,24 @@ Each SDC is checked twice:
 
 * ``handoff-sdc`` reads it back on the routed top, with sign-off's
   derates, and compares every port's setup and hold slack with sign-off.
-  It fails, and removes the SDC, where any port has more than 0.5 ps more
-  slack than at sign-off.
+  It fails, and removes the SDC, where any port has more than 0.05 ps
+  more slack than at sign-off, which covers the rounding of the numbers
+  to 0.1 ps.
 * ``handoff-readback`` reads it with the abstract and one timing view
   alone. It fails on any warning while the file is read (a name that
   matches nothing, say), on a port that is neither timed, held by case
   analysis nor listed as unconstrained, on a listed port that is timed, on
   an abstract and view that disagree on a pin, and on negative slack.
 
-Every port passed both checks in all six files. On the routed top the
+Every port passed both checks in all six files, and no port has more
+slack than at sign-off. On the routed top the
 hand-off is more pessimistic than sign-off by up to 20.0 ps at SS
 (13.1 ps at TT and 9.6 ps at FF) at the core outputs. That is the clock
 reconvergence credit that sign-off takes between the engine's launch and
 its reference register, which your receiver does not share. The AHB-Lite
-inputs lose 1.3 to 18.2 ps at SS, most of it because one number serves
-ports whose drivers take 1.0 to 12.5 ps. The resets lose 3.9 to 9.5 ps.
+inputs lose 1.8 to 18.7 ps at SS, most of it because one number serves
+ports whose drivers take 1.0 to 12.5 ps. The resets lose 3.9 to 9.5 ps,
+the other inputs 0.2 to 4.9 ps.
 
 Derates on the views
 ~~~~~~~~~~~~~~~~~~~~

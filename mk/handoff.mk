@@ -41,6 +41,11 @@ HANDOFF_SDCS := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_DIR)/dedup_top_$
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
 
+# Each input's numbers carry this much on both sides for the transition that stands in the place of sign-off's
+# driving cell, so that they load with the views alone. Behind a ramp the wire from the pin was up to 0.3 ps
+# faster than behind the driver on the routed top of be39792.
+HANDOFF_INPUT_MARGIN ?= 0.5
+
 # Write one mode and corner from a session of the routed top
 # The abstract is a prerequisite so that the views are written first, whose rule also copies the sign-off
 # constraints beside them.
@@ -52,16 +57,16 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/dedup_top_%.sdc: $(HANDOFF_NETLIST) $(HANDOFF_SP
 	  HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_LIBS="$(HANDOFF_$(call handoff_corner,$*)_LIBS)" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_CONSTRAINTS=$(HANDOFF_$(call handoff_mode,$*)_CONSTRAINTS) \
-	  HANDOFF_SDC=$@ HANDOFF_WORK=$(HANDOFF_WORK)/$* HANDOFF_VIEW=dedup_top_$(call handoff_corner,$*).lib) \
+	  HANDOFF_SDC=$@ HANDOFF_WORK=$(HANDOFF_WORK)/$* HANDOFF_VIEW=dedup_top_$(call handoff_corner,$*).lib \
+	  HANDOFF_INPUT_MARGIN=$(HANDOFF_INPUT_MARGIN)) \
 	  || { rm -f $@; false; }
 	@$(call unmatched_constraints,$(HANDOFF_WORK)/$*/sdc.log) || { rm -f $@; false; }
 	@grep -h "^handoff: .*\(leaf latency\|ports with budgets\)" $(HANDOFF_WORK)/$*/sdc.log | sed 's/^handoff: /handoff-sdc: /'
 
 # Read each one back on the routed top with sign-off's derates
 # It fails where a port has more slack than at sign-off, and takes the SDC out of the views. The tolerance
-# allows for a transition at the pin in place of sign-off's driving cell, which moved the first cell's delay
-# by up to 0.3 ps on the routed top of this revision.
-HANDOFF_TOLERANCE ?= 0.5
+# covers the rounding of the numbers to 0.1 ps alone.
+HANDOFF_TOLERANCE ?= 0.05
 
 $(HANDOFF_WORK)/%/routed.txt: $(HANDOFF_DIR)/dedup_top_%.sdc scripts/handoff_readback.tcl
 	@echo "handoff-sdc: dedup_top_$*.sdc on the routed top against sign-off"

@@ -62,10 +62,13 @@ proc group_slack {ports} {
   list $groups [lsort -dictionary $unconstrained]
 }
 
-# Write every port's slack, for a read-back to compare
-proc write_port_slack {file} {
+# Write every port's slack, measured here unless given, for a read-back to compare
+proc write_port_slack {file {ports ""}} {
+  if {$ports eq ""} {
+    set ports [port_slack]
+  }
   set channel [open $file w]
-  dict for {port fields} [port_slack] {
+  dict for {port fields} $ports {
     puts $channel [list $port {*}$fields]
   }
   close $channel
@@ -329,11 +332,7 @@ foreach group [lsort -dictionary [lsort -unique [concat [dict keys $groups] [dic
 
 # Keep this read-back's slack of every port on the routed top, for the views to be compared with
 if {$routed} {
-  set channel [open [file join $::env(HANDOFF_WORK) handoff_slack.txt] w]
-  dict for {port fields} $ports {
-    puts $channel [list $port {*}$fields]
-  }
-  close $channel
+  write_port_slack [file join $::env(HANDOFF_WORK) handoff_slack.txt] $ports
 }
 
 # Write the report and the verdict

@@ -8,7 +8,7 @@ proc fail {text} {
 
 # Check the inputs
 foreach name {HANDOFF_MODE HANDOFF_CORNER HANDOFF_LIBS HANDOFF_NETLIST HANDOFF_SPEF HANDOFF_CONSTRAINTS HANDOFF_SDC
-    HANDOFF_WORK HANDOFF_VIEW} {
+    HANDOFF_WORK HANDOFF_VIEW HANDOFF_INPUT_MARGIN} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     fail "$name is not set"
   }
@@ -496,7 +496,8 @@ dict for {name clock} $clocks {
 }
 puts $out "#"
 comment $out "An input's number holds its budget, that latency and the delay of the BUFx4 driver that sign-off puts on\
-  every input. An output's number is its budget less the latency. The engine's clock reconvergence credit between\
+  every input, and $::env(HANDOFF_INPUT_MARGIN) ps more on each side for the transition that stands in the driver's\
+  place: behind a ramp the wire from the pin can be a little faster than behind the driver. An output's number is its budget less the latency. The engine's clock reconvergence credit between\
   its own launch and the reference register is not in the numbers, so an output can have that much less slack here\
   than at sign-off."
 puts $out "#"
@@ -592,8 +593,9 @@ foreach key $ordered {
     } else {
       puts $out "# The driver takes $low to $high ps, and each number is that of the worst port."
     }
-    delay_lines $out set_input_delay $clock max $worst_max $list
-    delay_lines $out set_input_delay $clock min $worst_min $list
+    set margin $::env(HANDOFF_INPUT_MARGIN)
+    delay_lines $out set_input_delay $clock max [dict map {edge value} $worst_max { expr {$value + $margin} }] $list
+    delay_lines $out set_input_delay $clock min [dict map {edge value} $worst_min { expr {$value - $margin} }] $list
     puts $out "set_input_transition -max [number [tcl::mathfunc::max {*}$slews_max] up] $list"
     puts $out "set_input_transition -min [number [tcl::mathfunc::min {*}$slews_min] down] $list"
   } else {

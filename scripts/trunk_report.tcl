@@ -80,31 +80,12 @@ proc arrivals {pin} {
   list [rise_arrival $pin max] [rise_arrival $pin min]
 }
 
-# Give the partition's own tree, early or late, from its view at the given slew
-# The view's min and max clock tree path tables are indexed by the input slew alone.
+# Give a partition's own tree latency behind a clock pin from its view, and stop where the view has none
 proc own_tree {liberty pin slew which} {
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  if {![regexp "pin\\(\"$pin\"\\)(.*?)\n    pin\\(" $text -> body]} {
-    fail "$liberty has no pin $pin"
+  if {[catch {view_tree_latency $liberty $pin $slew $which fail} value]} {
+    fail $value
   }
-  set table [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $which]
-  if {![regexp $table $body -> template values]} {
-    fail "[file tail $liberty] gives $pin no ${which}_clock_tree_path"
-  }
-  set values [split $values ,]
-  if {![regexp "lu_table_template\\($template\\)\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
-    fail "[file tail $liberty] has no template $template"
-  }
-  set index [split $index ,]
-  set last [expr {[llength $index] - 2}]
-  for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
-  set x0 [lindex $index $i]
-  set x1 [lindex $index [expr {$i + 1}]]
-  set y0 [lindex $values $i]
-  set y1 [lindex $values [expr {$i + 1}]]
-  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+  return $value
 }
 
 # Give a pin's place and layer

@@ -1,11 +1,10 @@
 # Flat clock figure tests
 
-import subprocess
 from pathlib import Path
 
 import pytest
 
-ROOT = Path(__file__).resolve().parents[1]
+from flat_cases import run_make, spef, write_files
 
 # Two copies of a partition with a clk_core flop and a buffered clk_rx tree of two flops
 PORT_NETLIST = """\
@@ -61,24 +60,6 @@ module dedup_top (clk_core, clk_rx0, clk_rx1, test_mode, en, d0, d1, q0, q1, cor
  dedup_port u_port0 (.clk_core(clk_root), .clk_rx(clk_rx0), .d(d0), .q(q0), .core_d(n_a), .core_q(core_q0));
  dedup_port u_port1 (.clk_core(clk_root), .clk_rx(clk_rx1), .d(d1), .q(q1), .core_d(n_a), .core_q(core_q1));
 endmodule
-"""
-
-SPEF_HEADER = """\
-*SPEF "ieee 1481-1999"
-*DESIGN "{design}"
-*DATE ""
-*VENDOR ""
-*PROGRAM ""
-*VERSION ""
-*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
-*DIVIDER /
-*DELIMITER :
-*BUS_DELIMITER []
-*T_UNIT 1 NS
-*C_UNIT 1 PF
-*R_UNIT 1 OHM
-*L_UNIT 1 HENRY
-
 """
 
 # Nets as (name, driver, loads), each node written as the SPEF names it
@@ -148,18 +129,6 @@ LIMITS = {
 }
 
 
-def spef(design, nets):
-    """Write a SPEF with a wire of 20 ohm from the driver to each load."""
-    text = SPEF_HEADER.format(design=design)
-    for name, driver, loads in nets:
-        nodes = [driver.split()[1]] + [load.split()[1] for load in loads]
-        text += f"*D_NET {name} {0.001 * len(nodes):.3f}\n*CONN\n{driver}\n" + "".join(f"{load}\n" for load in loads)
-        text += "*CAP\n" + "".join(f"{index + 1} {node} 0.001\n" for index, node in enumerate(nodes))
-        text += "*RES\n" + "".join(f"{index} {nodes[0]} {node} 20\n" for index, node in enumerate(nodes[1:], 1))
-        text += "*END\n\n"
-    return text
-
-
 def limits(**changes):
     """Write a limits file, with None to leave a limit out."""
     values = dict(LIMITS, **changes)
@@ -178,12 +147,7 @@ def design(tmp_path):
         "FLAT_shift_SDC": ("shift.sdc", SDC.format(period=1000, test_mode=1, exception="")),
         "FLAT_CLOCK_LIMITS": ("limits.tcl", limits()),
     }
-    paths = {}
-    for variable, (name, text) in files.items():
-        path = tmp_path / name
-        path.write_text(text)
-        paths[variable] = str(path)
-    return paths
+    return write_files(tmp_path, files)
 
 
 def run_clocks(tmp_path, files, session="slow_func"):
@@ -191,14 +155,10 @@ def run_clocks(tmp_path, files, session="slow_func"):
     folder = tmp_path / "flat"
     settings = [f"{name}={value}" for name, value in files.items()]
     report = folder / "clocks" / session / "clock_report.txt"
-    result = subprocess.run(
-        ["make", "--no-print-directory", str(report), f"FLAT={folder}", "FLAT_PORTS=0 1", "FLAT_GATES=2",
-         "FLAT_BANKS=1", "THREADS=2", *settings],
-        cwd=ROOT, capture_output=True, text=True, timeout=300)
-    log = report.parent / "clocks.log"
-    output = result.stdout + result.stderr + (log.read_text() if log.exists() else "")
-    print(output)
-    return result.returncode, output, report.read_text() if report.exists() else ""
+    status, output = run_make(report, report.parent / "clocks.log",
+                              [f"FLAT={folder}", "FLAT_PORTS=0 1", "FLAT_GATES=2", "FLAT_BANKS=1", "THREADS=2",
+                               *settings])
+    return status, output, report.read_text() if report.exists() else ""
 
 
 def figure_line(report, name):

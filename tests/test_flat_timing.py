@@ -1,11 +1,10 @@
 # Flat timing tests
 
-import subprocess
 from pathlib import Path
 
 import pytest
 
-ROOT = Path(__file__).resolve().parents[1]
+from flat_cases import run_make, spef, write_files
 
 # Two copies of a small partition under a top with one buffer of its own
 PORT_NETLIST = """\
@@ -34,24 +33,6 @@ module dedup_top (clk_rx0, clk_rx1, d0, d1, q0, q1);
  dedup_port u_port0 (.clk_rx(clk_rx0), .d(n_d0), .q(q0));
  dedup_port u_port1 (.clk_rx(clk_rx1), .d(d1), .q(q1));
 endmodule
-"""
-
-SPEF_HEADER = """\
-*SPEF "ieee 1481-1999"
-*DESIGN "{design}"
-*DATE ""
-*VENDOR ""
-*PROGRAM ""
-*VERSION ""
-*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
-*DIVIDER /
-*DELIMITER :
-*BUS_DELIMITER []
-*T_UNIT 1 NS
-*C_UNIT 1 PF
-*R_UNIT 1 OHM
-*L_UNIT 1 HENRY
-
 """
 
 # Nets as (name, driver, load), each node written as the SPEF names it
@@ -87,17 +68,6 @@ set_output_delay {output} -clock clk_rx1 [get_ports q1]
 """
 
 
-def spef(design, nets):
-    """Write a SPEF with one wire of 20 ohm between the driver and the load of each net."""
-    text = SPEF_HEADER.format(design=design)
-    for name, driver, load in nets:
-        first = driver.split()[1]
-        second = load.split()[1]
-        text += f"*D_NET {name} 0.002\n*CONN\n{driver}\n{load}\n*CAP\n1 {first} 0.001\n2 {second} 0.001\n"
-        text += f"*RES\n1 {first} {second} 20\n*END\n\n"
-    return text
-
-
 @pytest.fixture
 def design(tmp_path):
     """Give the files of a design that meets timing, by name."""
@@ -108,26 +78,15 @@ def design(tmp_path):
         "FLAT_PORT_SPEF": ("port.spef", spef("dedup_port", PORT_NETS)),
         "FLAT_func_SDC": ("func.sdc", SDC.format(output=100)),
     }
-    paths = {}
-    for variable, (name, text) in files.items():
-        path = tmp_path / name
-        path.write_text(text)
-        paths[variable] = str(path)
-    return paths
+    return write_files(tmp_path, files)
 
 
 def run_flat(tmp_path, files, session="slow_func"):
     """Time one corner in mode func through the make rule, and give its output."""
     folder = tmp_path / "flat"
     settings = [f"{name}={value}" for name, value in files.items()]
-    result = subprocess.run(
-        ["make", "--no-print-directory", str(folder / session / "summary.txt"), f"FLAT={folder}",
-         "FLAT_PORTS=0 1", "FLAT_GATES=0", "THREADS=2", *settings],
-        cwd=ROOT, capture_output=True, text=True, timeout=300)
-    log = folder / session / "timing.log"
-    output = result.stdout + result.stderr + (log.read_text() if log.exists() else "")
-    print(output)
-    return result.returncode, output
+    return run_make(folder / session / "summary.txt", folder / session / "timing.log",
+                    [f"FLAT={folder}", "FLAT_PORTS=0 1", "FLAT_GATES=0", "THREADS=2", *settings])
 
 
 def test_two_copies_pass(tmp_path, design):

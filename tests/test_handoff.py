@@ -144,11 +144,12 @@ def test_generator_reproduces_signoff(small_top):
     for word in ("source", "reference_pin", "env(", "clock_tree_built", "set_driving_cell", "set_timing_derate", "if "):
         assert word not in commands
     assert "set_case_analysis 0 [get_ports {scan_en test_mode}]" in sdc
-    # The input's numbers must give exactly sign-off's slack, and the output's may only lose the credit of the
-    # shared clock buffer.
+    # The input's numbers must give sign-off's slack less the 0.5 ps margin for the transition at the pin, and
+    # the output's may only lose the credit of the shared clock buffer.
+    assert "and 0.5 ps more on each side for the transition" in sdc.replace("\n# ", " ")
     lines = (Path(small_top["HANDOFF_WORK"]) / "func_slow" / "routed.txt").read_text().splitlines()
     spread = {" ".join(line.split()[:2]): (float(line.split()[7]), float(line.split()[9])) for line in lines[1:-1]}
-    assert -0.2 <= spread["clk_core inputs"][0] <= spread["clk_core inputs"][1] <= 0.05
+    assert -0.7 <= spread["clk_core inputs"][0] <= spread["clk_core inputs"][1] <= -0.35
     assert -10.0 <= spread["clk_core outputs"][0] <= spread["clk_core outputs"][1] <= 0.05
 
 

@@ -37,17 +37,22 @@ proc rise_arrival {iterm which} {
   get_property $pin arrival_${which}_rise
 }
 
-# Give the partition's own clk_core tree latency from its slow view at the given slew, or 0 if the view has none
-# The view's max_clock_tree_path table is indexed by the input slew alone, and is read with linear interpolation.
-proc view_tree_latency {liberty pin slew} {
+# Give a partition's own tree latency behind a clock pin from its view at the given slew
+# The view's max_ or min_clock_tree_path table is indexed by the input slew alone, and is read with linear
+# interpolation. Where the view has no such table the result is 0, or an error when missing is "fail".
+proc view_tree_latency {liberty pin slew {which max} {missing 0.0}} {
   set file [open $liberty]
   set text [read $file]
   close $file
   if {![regexp "pin\\(\"$pin\"\\)(.*?)\n    pin\\(" $text -> body]} {
     error "$liberty has no pin $pin"
   }
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $body -> template values]} {
-    return 0.0
+  set table [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $which]
+  if {![regexp $table $body -> template values]} {
+    if {$missing eq "fail"} {
+      error "[file tail $liberty] gives $pin no ${which}_clock_tree_path"
+    }
+    return $missing
   }
   set values [split $values ,]
   if {[llength $values] == 1} {
