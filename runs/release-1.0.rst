@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``be39792``. This record gives the run that signs
+Release 1.0 is commit ``9571698``. This record gives the run that signs
 it off: ``make signoff`` from a clean clone of that commit, with an empty
 build folder, the release bars and 12 threads::
 
@@ -11,12 +11,18 @@ build folder, the release bars and 12 threads::
 It rebuilt the partition and the top from synthesis to GDS and views
 (with the stand-alone hand-off constraints), ran the sign-off command
 with ``--release`` on each level, and ran every own check. It passed in
-62 min 55 s. The figures were compared with ``runs/signoff.csv``, which
+46 min 53 s. The figures were compared with ``runs/signoff.csv``, which
 two earlier full runs with ``--record`` wrote on the same layouts: the
 routed DEFs of the clean build are byte-identical to theirs
 (``dedup_port.def`` 827339038ee8, ``dedup_top.def`` 31b8c20e9b22, first
 12 digits of SHA-256). ``signoff/pending`` is empty and there is no
 ``tb/pending``.
+
+The same command had passed from a clean clone of ``be39792`` in
+62 min 55 s, with the same DEFs, the same check counts and the same
+figures. ``9571698`` then took out code written twice and put the
+hand-off read-back's tolerance back to 0.05 ps, with 0.5 ps on each
+input's number in the hand-off constraints.
 
 .. code-block:: text
 
@@ -38,36 +44,36 @@ Sign-off of ``dedup_port``
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
    N/A   macros       the layout holds no macro
-   PASS  placement    4 of 4 items passed, 9 s
-   PASS  grid         7 of 7 items passed, 17 s
-   PASS  size         2 of 2 items passed, 22 s
-   PASS  structure    6 of 6 items passed, 24 s
-   PASS  crossings    8 of 8 items passed, 42 s
-   PASS  design       14 of 14 items passed, 42 s
+   PASS  placement    4 of 4 items passed, 7 s
+   PASS  grid         7 of 7 items passed, 14 s
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  structure    6 of 6 items passed, 20 s
+   PASS  crossings    8 of 8 items passed, 36 s
+   PASS  design       14 of 14 items passed, 41 s
+   PASS  parasitics   3 of 3 items passed, 48 s
    PASS  equiv        5 of 5 items passed, 48 s
-   PASS  parasitics   3 of 3 items passed, 55 s
-   PASS  electrical   13 of 13 items passed, 56 s
-   PASS  slack        36 of 36 items passed, 57 s
-   PASS  corners      11 of 11 items passed, 59 s
-   PASS  lvs          7 of 7 items passed, 70 s
-   PASS  routing      5 of 5 items passed, 70 s
-   PASS  clocks       16 of 16 items passed, 168 s
-   PASS  constrained  19 of 19 items passed, 168 s
-   PASS  exceptions   3 of 3 items passed, 168 s
-   PASS  sdc          21 of 21 items passed, 169 s
-   PASS  bench        16 of 16 items passed, 482 s
-   PASS  coverage     3 of 3 items passed, 494 s
-   PASS  drc          3 of 3 items passed, 540 s
-   PASS  gatesim      24 of 24 items passed, 575 s
-   PASS  power        4 of 4 items passed, 594 s
-   PASS  rtl          6 of 6 items passed, 602 s
-   PASS  ir           2 of 2 items passed, 615 s
-   PASS  mutants      2 of 2 items passed, 622 s
+   PASS  electrical   13 of 13 items passed, 48 s
+   PASS  slack        36 of 36 items passed, 49 s
+   PASS  corners      11 of 11 items passed, 52 s
+   PASS  lvs          7 of 7 items passed, 61 s
+   PASS  routing      5 of 5 items passed, 69 s
+   PASS  constrained  19 of 19 items passed, 125 s
+   PASS  clocks       16 of 16 items passed, 125 s
+   PASS  sdc          21 of 21 items passed, 125 s
+   PASS  exceptions   3 of 3 items passed, 125 s
+   PASS  bench        16 of 16 items passed, 275 s
+   PASS  rtl          6 of 6 items passed, 293 s
+   PASS  coverage     3 of 3 items passed, 318 s
+   PASS  drc          3 of 3 items passed, 394 s
+   PASS  gatesim      24 of 24 items passed, 399 s
+   PASS  power        4 of 4 items passed, 402 s
+   PASS  ir           2 of 2 items passed, 416 s
+   PASS  mutants      2 of 2 items passed, 445 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -87,32 +93,32 @@ Sign-off of ``dedup_top``
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 34 s
-   PASS  size         2 of 2 items passed, 35 s
-   PASS  structure    7 of 7 items passed, 38 s
-   PASS  design       14 of 14 items passed, 61 s
-   PASS  grid         7 of 7 items passed, 76 s
-   PASS  crossings    9 of 9 items passed, 84 s
-   PASS  equiv        6 of 6 items passed, 112 s
-   PASS  parasitics   3 of 3 items passed, 132 s
-   PASS  electrical   13 of 13 items passed, 133 s
-   PASS  slack        42 of 42 items passed, 134 s
-   PASS  corners      11 of 11 items passed, 136 s
-   PASS  rtl          6 of 6 items passed, 248 s
-   PASS  macros       11 of 11 items passed, 282 s
-   PASS  bench        24 of 24 items passed, 284 s
-   PASS  coverage     3 of 3 items passed, 406 s
-   PASS  gatesim      24 of 24 items passed, 478 s
-   PASS  lvs          7 of 7 items passed, 605 s
-   PASS  routing      5 of 5 items passed, 670 s
-   PASS  power        12 of 12 items passed, 827 s
-   PASS  ir           2 of 2 items passed, 1057 s
-   PASS  mutants      2 of 2 items passed, 1803 s
-   PASS  drc          3 of 3 items passed, 1860 s
-   PASS  clocks       16 of 16 items passed, 2620 s
-   PASS  constrained  19 of 19 items passed, 2620 s
-   PASS  exceptions   3 of 3 items passed, 2620 s
-   PASS  sdc          29 of 29 items passed, 2624 s
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  design       14 of 14 items passed, 49 s
+   PASS  grid         7 of 7 items passed, 58 s
+   PASS  crossings    9 of 9 items passed, 60 s
+   PASS  parasitics   3 of 3 items passed, 143 s
+   PASS  equiv        6 of 6 items passed, 150 s
+   PASS  electrical   13 of 13 items passed, 157 s
+   PASS  slack        42 of 42 items passed, 158 s
+   PASS  corners      11 of 11 items passed, 161 s
+   PASS  rtl          6 of 6 items passed, 186 s
+   PASS  bench        24 of 24 items passed, 186 s
+   PASS  coverage     3 of 3 items passed, 222 s
+   PASS  power        12 of 12 items passed, 266 s
+   PASS  macros       11 of 11 items passed, 283 s
+   PASS  routing      5 of 5 items passed, 330 s
+   PASS  lvs          7 of 7 items passed, 350 s
+   PASS  ir           2 of 2 items passed, 408 s
+   PASS  gatesim      24 of 24 items passed, 449 s
+   PASS  mutants      2 of 2 items passed, 1201 s
+   PASS  drc          3 of 3 items passed, 1229 s
+   PASS  clocks       16 of 16 items passed, 1906 s
+   PASS  constrained  19 of 19 items passed, 1907 s
+   PASS  exceptions   3 of 3 items passed, 1907 s
+   PASS  sdc          29 of 29 items passed, 1909 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
