@@ -246,7 +246,10 @@ access to it holds ``hreadyout`` low for a few ``hclk`` cycles (at most
      - ``CTRL``
      - RW
      - 0x0000_0007
-     - bit 0 ENABLE, bit 1 STRIP_EN, bit 2 MASK_EN; other bits read 0
+     - bit 0 ENABLE, bit 1 STRIP_EN, bit 2 MASK_EN; other bits read 0.
+       MASK_EN clears the fields of the specification's section Field
+       mask; from release 1.1 these include the IPv4 type of service and
+       the IPv6 traffic class, which release 1.0 hashed
    * - 0x008
      - ``SLICE_PERIOD``
      - RW

@@ -97,21 +97,53 @@ The stripped length is ``L = R - s``, limited to the range 0 to 65,535.
 Field mask
 ~~~~~~~~~~
 
-With ``CTRL.MASK_EN`` set, the partition zeroes the fields that differ
-between tap points, at stripped positions:
+With ``CTRL.MASK_EN`` set, the partition clears the bits that differ
+between tap points, at stripped positions. A routed hop changes the time
+to live or hop limit and the IPv4 header checksum, and a router that
+re-marks DSCP or sets ECN changes the IPv4 type of service or the IPv6
+traffic class:
 
 .. list-table::
    :header-rows: 1
 
    * - Type field at stripped positions 12 and 13
-     - Zeroed positions
+     - Cleared bits
      - Field
    * - 0x0800 (IPv4)
-     - 22, 24, 25
+     - position 15, bits 7 to 0
+     - type of service (DSCP and ECN)
+   * - 0x0800 (IPv4)
+     - positions 22, 24 and 25, bits 7 to 0
      - time to live, header checksum
    * - 0x86DD (IPv6)
-     - 21
+     - position 14 bits 3 to 0, position 15 bits 7 to 4
+     - traffic class
+   * - 0x86DD (IPv6)
+     - position 21, bits 7 to 0
      - hop limit
+
+The type field is read after the VLAN strip, so the same positions are
+cleared at every strip count (0, 4 or 8 bytes). These cases follow from
+the rules above and are decided so:
+
+* a type field other than 0x0800 and 0x86DD clears nothing, also one
+  that a strip left in place because ``STRIP_EN`` is clear (a tagged frame
+  then has 0x8100 at positions 12 and 13);
+* a packet too short to hold a cleared position has nothing there to
+  clear, since positions past the end of the raw stream read as zero;
+  a packet too short to hold the type field reads it as zero and clears
+  nothing;
+* a byte whose ``tkeep`` bit is 0 was zero before the mask, so clearing
+  it changes nothing, and the type field is read after that step too;
+* the IPv6 flow label (position 15 bits 3 to 0, positions 16 and 17), the
+  version and every other bit are hashed as they are.
+
+With ``MASK_EN`` clear nothing is cleared.
+
+Release 1.0 cleared only the time to live, the header checksum and the
+hop limit: two copies that differed in DSCP, ECN or the traffic class
+got two keep verdicts. Release 1.1 adds the type of service and traffic
+class rows; nothing else of the engine changed.
 
 Hash
 ~~~~
