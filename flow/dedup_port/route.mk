@@ -83,9 +83,10 @@ PORT_ROUTED_VIEWS := $(PORT_ROUTED_LEF) $(PORT_ROUTED_LIB) $(PORT_ROUTED_LIB_TYP
 
 # Write one corner's view of the routed partition
 # $(call routed_view,corner,Liberty,view,more variables)
+PORT_VIEW_RETIME ?= 0
 routed_view = $(call layout_script,$(PORT_SCRIPTS)/views.tcl,$(PORT_ROUTED)/views/$(1).log,\
   VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(PORT_FINAL_ODB) VIEW_SDC=$(PORT_ROUTED)/views/dedup_port.sdc \
-  VIEW_CLOCK_TREE=1 VIEW_LIB=$(3) VIEW_SPEF=$(PORT_ROUTED)/dedup_port.spef $(4))
+  VIEW_CLOCK_TREE=1 VIEW_LIB=$(3) VIEW_SPEF=$(PORT_ROUTED)/dedup_port.spef VIEW_RETIME_CHECKS=$(PORT_VIEW_RETIME) $(4))
 
 $(PORT)/stamps/routed-views: $(PORT_FINAL_ODB) FORCE
 	@$(call stamp,$(PORT_FINAL_ODB) $(PORT_SDC) $(PORT_SCRIPTS)/views.tcl tools/tools.mk)

@@ -248,9 +248,11 @@ finish-top: $(TOP_ROUTED_DEF) $(TOP_ROUTED_GDS)
 TOP_VIEWS_DIR := $(TOP_BUILD)/views
 TOP_TYPICAL_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2*.lib*)) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(TOP_PORT_DIR)/dedup_port_typical.lib
+TOP_VIEW_RETIME ?= 0
 top_view = $(call layout_script,flow/dedup_port/views.tcl,$(TOP_VIEWS_DIR)/$(1).log,\
   VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_ODB=$(TOP_FINAL_ODB) VIEW_SDC=$(TOP_VIEWS_DIR)/dedup_top_view.sdc \
-  VIEW_CLOCK_TREE=1 VIEW_CELL=dedup_top VIEW_SPEF=$(TOP_SPEF) VIEW_LIB=$(TOP_VIEWS_DIR)/dedup_top_$(1).lib $(3))
+  VIEW_CLOCK_TREE=1 VIEW_CELL=dedup_top VIEW_SPEF=$(TOP_SPEF) VIEW_LIB=$(TOP_VIEWS_DIR)/dedup_top_$(1).lib \
+  VIEW_RETIME_CHECKS=$(TOP_VIEW_RETIME) $(3))
 
 $(TOP_BUILD)/views.sha256: $(TOP_FINAL_ODB) $(TOP_SPEF) top-always
 	$(call top-checksum,$(TOP_FINAL_ODB) $(TOP_SPEF) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/dedup_port/views.tcl)
