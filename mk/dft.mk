@@ -2,7 +2,7 @@
 
 include tools/dft.mk
 
-DFT := build/dft
+DFT ?= build/dft
 SCAN_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 
 .PHONY: scan-port scan-top slvt

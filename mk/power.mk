@@ -2,7 +2,7 @@
 
 .PHONY: idle-power
 
-POWER := build/power
+POWER ?= build/power
 POWER_LIMIT ?= 0.15
 POWER_UNANNOTATED_LIMIT ?= 0.01
 POWER_PORTS ?= 0 1 2 3 4 5 6 7
@@ -24,11 +24,13 @@ endef
 export POWER_BENCH
 
 POWER_CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-POWER_BENCH_FILES = -f rtl/dedup_top.f tb/models/fakeram_256x128.v $(POWER_CELL_MODEL) \
-  tb/dedup_tb_pkg.sv tb/dedup_tb.sv $(POWER)/bench/power_tb.sv
+POWER_RTL_LIST ?= rtl/dedup_top.f
+POWER_TB ?= tb
+POWER_BENCH_FILES = -f $(POWER_RTL_LIST) $(POWER_TB)/models/fakeram_256x128.v $(POWER_CELL_MODEL) \
+  $(POWER_TB)/dedup_tb_pkg.sv $(POWER_TB)/dedup_tb.sv $(POWER)/bench/power_tb.sv
 
-$(POWER)/bench/workload.vcd: $(call sources,rtl/dedup_top.f) tb/dedup_tb.sv tb/dedup_tb_pkg.sv \
-    tb/models/fakeram_256x128.v mk/power.mk tools/power.mk
+$(POWER)/bench/workload.vcd: $(call sources,$(POWER_RTL_LIST)) $(POWER_TB)/dedup_tb.sv $(POWER_TB)/dedup_tb_pkg.sv \
+    $(POWER_TB)/models/fakeram_256x128.v mk/power.mk tools/power.mk
 	@echo "idle-power: workload run of the RTL with a trace of dedup_top"
 	@mkdir -p $(@D)
 	@printf '%s\n' "$$POWER_BENCH" > $(@D)/power_tb.sv

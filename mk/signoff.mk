@@ -1,10 +1,10 @@
 # Sign-off of both levels, with the project's own checks
 
-.PHONY: signoff signoff-port signoff-top clock-report-routed-top scan-port-routed scan-top-routed \
+.PHONY: signoff-1.0 signoff-port signoff-top clock-report-routed-top scan-port-routed scan-top-routed \
   idle-power-routed utilization
 
-OWN_CHECKS := build/own-checks
-SIGNOFF_LOGS := build/signoff-logs
+OWN_CHECKS ?= build/own-checks
+SIGNOFF_LOGS ?= build/signoff-logs
 
 # Run the sign-off command on a level, which passes only with SIGNOFF PASS
 # SIGNOFF_FLAGS=--release runs it with the release bars, under which nothing may be open.
@@ -40,8 +40,10 @@ scan-top-routed: $(TOP_FINAL_ODB) $(PORT_FINAL_NETLIST)
 	  SCAN_TOP_BLOCKS=$(PORT_FINAL_NETLIST) SCAN_TOP_OUT=$(DFT)/top-routed/bench
 
 # Idle power on the routed layouts of both levels
+POWER_ROUTED ?= build/power-routed
+
 idle-power-routed: $(TOP_ROUTED_DEF) $(TOP_SPEF)
-	@$(MAKE) --no-print-directory idle-power POWER=build/power-routed POWER_TOP_DEF=$(TOP_ROUTED_DEF) \
+	@$(MAKE) --no-print-directory idle-power POWER=$(POWER_ROUTED) POWER_TOP_DEF=$(TOP_ROUTED_DEF) \
 	  POWER_TOP_SPEF=$(TOP_SPEF)
 
 # Utilization of each level at placement, with the layout targets of the level
@@ -52,20 +54,23 @@ utilization: $(PORT)/placed.def $(TOP_RESULTS)/3_place.odb
 	@FLOW_HOME=$(FLOW_HOME) python3 scripts/check_layout.py --level top --def $(TOP_RESULTS)/3_place.def \
 	  --config flow/dedup_top/config.mk --lef $(TOP_PORT_LEF)
 
-# Build both levels to GDS, run the sign-off command on each, then every own check
+# Run sign-off targets and own checks one after another
 # Each step runs even where an earlier one failed, and the target fails at the end if any did.
+# $(call run_checks,prefix,make command,targets,log folder)
+run_checks = mkdir -p $(4) && failed="" && \
+  for target in $(3); do \
+    if $(2) $$target > $(4)/$$target.log 2>&1; then \
+      echo "$(1): $$target passed"; \
+    else \
+      echo "$(1): $$target FAILED, see $(4)/$$target.log"; failed="$$failed $$target"; \
+    fi; \
+  done; \
+  if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi
+
+# Build release 1.0 to GDS, run the sign-off command on both levels, then every own check
 OWN_CHECK_TARGETS := clock-report-routed-top flat-timing flat-clocks scan-port-routed scan-top-routed slvt \
   idle-power-routed utilization xcheck
 
-signoff: $(PORT_ROUTED_VIEWS) views-top
-	@mkdir -p $(OWN_CHECKS)
-	@failed=""; \
-	for target in signoff-port signoff-top $(OWN_CHECK_TARGETS); do \
-	  if $(MAKE) --no-print-directory $$target > $(OWN_CHECKS)/$$target.log 2>&1; then \
-	    echo "signoff: $$target passed"; \
-	  else \
-	    echo "signoff: $$target FAILED, see $(OWN_CHECKS)/$$target.log"; failed="$$failed $$target"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels signed off, and every own check passed"
+signoff-1.0: $(PORT_ROUTED_VIEWS) views-top
+	@$(call run_checks,signoff-1.0,$(MAKE) --no-print-directory,signoff-port signoff-top $(OWN_CHECK_TARGETS),$(OWN_CHECKS))
+	@echo "signoff-1.0: both levels of release 1.0 signed off, and every own check passed"

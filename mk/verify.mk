@@ -3,10 +3,12 @@
 SIGNOFF_OUT := build/signoff-ci
 CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-scripts bench-top bench-port
+.PHONY: test test-scripts test-scripts-eco bench-top bench-port bench-top-eco bench-port-eco xcheck-eco
 
 # Run the continuous-integration set
-test: test-scripts xcheck ci-flow bench-top bench-port
+# It builds release 1.0's partition and the top's netlist, and runs the bench of release 1.1. Release 1.0's
+# own bench, which has not changed since its sign-off, runs in signoff-1.0.
+test: test-scripts test-scripts-eco xcheck-eco ci-flow bench-top-eco bench-port-eco
 
 # Check the model, the generated files and the own scripts
 test-scripts:
@@ -24,14 +26,32 @@ bench-port:
 	@echo "bench-port: $(CHECKS) of dedup_port"
 	signoff run signoff/dedup_port.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_port -j $(THREADS)
 
+# Check the patched model and case files, and run the bench of release 1.1 at each level
+test-scripts-eco: eco-src
+	@echo "test-scripts-eco: patched model and case files"
+	cd $(ECO_SRC) && python3 tests/cases/gen_cases.py --check
+	python3 -m pytest -q $(ECO_SRC)/model
+
+bench-top-eco: eco-src
+	@echo "bench-top-eco: $(CHECKS) of dedup_top_eco"
+	signoff run signoff/dedup_top_eco.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_top_eco -j $(THREADS)
+
+bench-port-eco: eco-src
+	@echo "bench-port-eco: $(CHECKS) of dedup_port_eco"
+	signoff run signoff/dedup_port_eco.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_port_eco -j $(THREADS)
+
 # Check that no control output is unknown after reset, in four states
-XCHECK := build/xcheck
+XCHECK ?= build/xcheck
+XCHECK_LIST ?= rtl/dedup_top.f
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: xcheck
 xcheck:
 	@echo "xcheck: four-state run of dedup_top from reset"
 	@mkdir -p $(XCHECK)
-	@{ cat rtl/dedup_top.f; echo tb/models/fakeram_256x128.v; echo $(KIT_SEQ_MODEL); echo tb/xcheck_tb.sv; } > $(XCHECK)/files.f
+	@{ cat $(XCHECK_LIST); echo tb/models/fakeram_256x128.v; echo $(KIT_SEQ_MODEL); echo tb/xcheck_tb.sv; } > $(XCHECK)/files.f
 	@$(call simulate,$(XCHECK)/files.f,xcheck_tb,1) > $(XCHECK)/run.log 2>&1 || { tail -n 20 $(XCHECK)/run.log; false; }
 	@grep "^xcheck:" $(XCHECK)/run.log
+
+xcheck-eco: eco-src
+	@$(MAKE) --no-print-directory xcheck XCHECK=$(ECO)/xcheck XCHECK_LIST=$(ECO_SRC)/rtl/dedup_top.f
