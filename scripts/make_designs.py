@@ -2,8 +2,11 @@
 # Design descriptions for sign-off
 #
 # Writes designs/dedup_top.json and designs/dedup_port.json from the RTL
-# file lists, so the sign-off command reads the same files as the flow.
-# Run with --check to fail when a committed file differs.
+# file lists, so the sign-off command reads the same files as the flow, and
+# the release 1.1 descriptions designs/dedup_top_eco.json and
+# designs/dedup_port_eco.json, which name the copy of the sources that the
+# release 1.1 patch is applied to. Run with --check to fail when a committed
+# file differs.
 
 import argparse
 import json
@@ -28,6 +31,10 @@ BENCH_RUNS = [
     "+test=test_mode",
 ]
 MODELS = ["tb/models/fakeram_256x128.v"]
+
+# Patched copy of rtl/, tb/, model/ and tests/cases/ for release 1.1
+ECO_SOURCES = "build/eco/src"
+ECO_FOLDERS = ("rtl/", "tb/", "model/", "tests/")
 
 
 def file_list(name):
@@ -103,13 +110,30 @@ def port_design():
     return design
 
 
+def eco_design(design):
+    """Point a release 1.0 description at the patched copy of its sources."""
+    def moved(path):
+        return f"{ECO_SOURCES}/{path}" if path.startswith(ECO_FOLDERS) else path
+
+    design = json.loads(json.dumps(design))
+    for key in ("files", "model"):
+        design[key] = [moved(path) for path in design[key]] if isinstance(design[key], list) else moved(design[key])
+    bench = design["bench"]
+    bench["files"] = [moved(path) for path in bench["files"]]
+    bench["data"] = [moved(path) for path in bench["data"]]
+    bench["defines"] = {"CASE_DIR": f'"{ECO_SOURCES}/tests/cases"'}
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
     stale = 0
-    for name, design in (("dedup_top", top_design()), ("dedup_port", port_design())):
+    designs = (("dedup_top", top_design()), ("dedup_port", port_design()),
+               ("dedup_top_eco", eco_design(top_design())), ("dedup_port_eco", eco_design(port_design())))
+    for name, design in designs:
         path = ROOT / "designs" / f"{name}.json"
         text = json.dumps(design, indent=2) + "\n"
         if args.check:
