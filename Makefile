@@ -194,3 +194,4 @@ include mk/power.mk
 include mk/flat.mk
 include mk/handoff.mk
 include mk/signoff.mk
+include mk/eco.mk

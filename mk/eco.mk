@@ -1,0 +1,128 @@
+# Release 1.1
+
+include tools/eco.mk
+
+.PHONY: eco-src eco-synth eco-port eco-top signoff signoff-port-eco signoff-top-eco eco-checks
+
+ECO := build/eco
+ECO_PATCH := eco/release-1.1.patch
+ECO_SRC := $(ECO)/src
+ECO_COPIED := rtl tb model tests/cases
+ECO_PORT := $(ECO)/flow/dedup_port
+ECO_PORT_RESULTS := $(ECO_PORT)/orfs/results/asap7/dedup_port/base
+ECO_PORT_ROUTED := $(ECO_PORT)/routed
+ECO_TOP := $(ECO)/flow-top
+ECO_TOP_RESULTS := $(ECO_TOP)/results/asap7/dedup_top/base
+
+# Apply the patch to a copy of the sources
+# The file lists of the copy name its own files, so that no release 1.0 file stands in for a patched one.
+$(ECO)/stamps/src: FORCE
+	@$(call stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort))
+
+$(ECO_SRC)/applied: $(ECO)/stamps/src
+	@echo "eco-src: $(ECO_PATCH) applied to a copy of $(ECO_COPIED)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	@find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	@sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/*.f
+	@touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# Make release 1.1 with the level targets, in its own folders
+# The ECO's routed partition and the copy of the routed top are given to make as old files, so that it never
+# lays them out again from the patched netlist. The top keeps its release 1.0 netlist. The views time again
+# the checks at inputs whose paths pass an arc between two outputs of one cell (a full adder's CON to SN),
+# which the view writer leaves out.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVELS=1 BUILD=$(ECO)/flow PORT_LISTS=$(ECO_SRC)/rtl/dedup_port.f \
+  TOP_BUILD=$(ECO_TOP) TOP_PORT_DIR=$(ECO_PORT_ROUTED) TOP_NETLIST=$(TOP_NETLIST) PORT_VIEW_RETIME=1 TOP_VIEW_RETIME=1 \
+  -o $(TOP_NETLIST) -o $(ECO_PORT_RESULTS)/5_route.odb -o $(ECO_TOP_RESULTS)/5_route.odb
+
+# Synthesize the patched partition
+eco-synth: eco-src
+	@$(ECO_MAKE) synth-port
+
+# Change the routed partition
+# The registers whose next state changes come from comparing the two syntheses. The patch takes each one's new
+# cone from the patched synthesis, cut where it meets a net that the routed partition already has, and the
+# stage adds it beside its loads, removes the cells that it leaves without loads, and routes the changed nets
+# again. The flow's own fill cells and timing margins are taken from the partition's configuration.
+ECO_WORK := $(ECO)/work
+ECO_SYNTH := $(ECO_PORT)/synth/dedup_port.v
+port_flow_setting = $$($(call layout,$(PORT_CONFIG),$(ROOT)/$(PORT),print-$(1)) | sed -n 's/^$(1): //p')
+
+define eco_port_stage
+@$(call changed_registers,dedup_port,$(PORT_NETLIST),$(ECO_SYNTH),$(ECO_WORK)/changed,$(PORT_SLOW_LIBS),clk_rx clk_core)
+@$(call layout_script,$(PORT_SCRIPTS)/eco_flatten.tcl,$(ECO_WORK)/flatten.log,\
+  SLOW_LIBS="$(PORT_SLOW_LIBS)" ECO_SYNTH_NETLIST=$(ECO_SYNTH) ECO_FLAT_NETLIST=$(ECO_WORK)/new_flat.v)
+@python3 scripts/eco_patch.py --old $(PORT_RESULTS)/6_final.v --new $(ECO_WORK)/new_flat.v \
+  --liberty $(PORT_SLOW_LIBS) --changed $(ECO_WORK)/changed/registers.txt --tcl $(ECO_WORK)/eco_edits.tcl \
+  --summary $(ECO_WORK)/eco_summary.json > $(ECO_WORK)/patch.log 2>&1 || { tail -n 20 $(ECO_WORK)/patch.log; false; }
+@grep -h "^eco_patch: " $(ECO_WORK)/patch.log | sed 's/^eco_patch: /eco-port: /'
+@$(call layout_script,$(PORT_SCRIPTS)/eco.tcl,$(ECO_WORK)/eco.log,\
+  SLOW_LIBS="$(PORT_SLOW_LIBS)" FAST_LIBS="$(PORT_FAST_LIBS)" ECO_BASE_ODB=$(PORT_FINAL_ODB) \
+  ECO_BASE_SDC=$(PORT_RESULTS)/6_final.sdc ECO_EDITS=$(ECO_WORK)/eco_edits.tcl ECO_ODB=$(ECO_WORK)/eco.odb \
+  ECO_REPORT_DIR=$(ECO_WORK) FILL_CELLS="$(call port_flow_setting,FILL_CELLS)" \
+  HOLD_SLACK_MARGIN=$(call port_flow_setting,HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(call port_flow_setting,SETUP_SLACK_MARGIN))
+@grep -h "^eco: " $(ECO_WORK)/eco.log | sed 's/^eco: /eco-port: /'
+@cp $(ECO_WORK)/eco.sdc $(@D)/5_route.sdc
+@cp $(ECO_WORK)/eco.odb $@
+endef
+
+# The level targets made for release 1.1 see only the results of these two rules
+ifndef ECO_LEVELS
+$(ECO)/stamps/eco-port: $(PORT_FINAL_ODB) eco-synth FORCE
+	@$(call stamp,$(PORT_FINAL_ODB) $(ECO_PORT)/synth/dedup_port.v $(PORT_SDC) flow/dedup_port/config.mk \
+	  scripts/eco_patch.py tools/eco.mk tools/changed_job.yaml tools/changed_registers.py \
+	  $(addprefix $(PORT_SCRIPTS)/,eco.tcl eco_flatten.tcl rc.tcl))
+
+$(ECO_PORT_RESULTS)/5_route.odb: $(ECO)/stamps/eco-port
+	@echo "eco-port: release 1.1 patch on the routed release 1.0 partition"
+	@rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(@D)
+	$(eco_port_stage)
+
+# Finish the changed partition and write its views, as for release 1.0
+eco-port: $(ECO_PORT_RESULTS)/5_route.odb
+	@$(ECO_MAKE) finish-port routed-views-port
+
+# Take the routed top of release 1.0 with the changed partition's views and layout
+$(ECO)/stamps/top: $(TOP_RESULTS)/5_route.odb FORCE
+	@$(call stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc)
+
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO)/stamps/top
+	@echo "eco-top: the routed release 1.0 top, unchanged"
+	@mkdir -p $(@D)
+	@cp $(TOP_RESULTS)/5_route.sdc $(@D)/5_route.sdc
+	@cp $(TOP_RESULTS)/5_route.odb $@
+
+endif
+
+eco-top: eco-port $(ECO_TOP_RESULTS)/5_route.odb
+	@$(ECO_MAKE) finish-top views-top
+
+# Sign off release 1.1
+# The partition runs first, since the top's levels check reads its verdict.
+signoff-port-eco: eco-port
+	@echo "signoff-port-eco: full sign-off of dedup_port_eco, $(THREADS) jobs"
+	@$(call signoff_level,dedup_port_eco)
+
+signoff-top-eco: eco-top
+	@echo "signoff-top-eco: full sign-off of dedup_top_eco, $(THREADS) jobs"
+	@$(call signoff_level,dedup_top_eco)
+
+# Own checks of release 1.1 on its layouts, in folders of their own
+ECO_CHECK_MAKE = $(ECO_MAKE) FLAT=$(ECO)/flat DFT=$(ECO)/dft XCHECK=$(ECO)/xcheck POWER_ROUTED=$(ECO)/power-routed \
+  FLAT_TOP_NETLIST=$(ECO_TOP)/routed/dedup_top.v FLAT_TOP_SPEF=$(ECO_TOP)/routed/dedup_top.spef \
+  FLAT_PORT_NETLIST=$(ECO_PORT_RESULTS)/6_final.v FLAT_PORT_SPEF=$(ECO_PORT_ROUTED)/dedup_port.spef \
+  XCHECK_LIST=$(ECO_SRC)/rtl/dedup_top.f POWER_RTL_LIST=$(ECO_SRC)/rtl/dedup_top.f POWER_TB=$(ECO_SRC)/tb
+ECO_CHECK_TARGETS := handoff-readback clock-report-routed-top flat-timing flat-clocks scan-port-routed scan-top-routed slvt \
+  idle-power-routed xcheck
+
+eco-checks: eco-top
+	@$(call run_checks,eco-checks,$(ECO_CHECK_MAKE),$(ECO_CHECK_TARGETS),$(ECO)/own-checks)
+
+# Build release 1.0 and the ECO, and sign off release 1.1 with every own check
+signoff: eco-top
+	@$(call run_checks,signoff,$(MAKE) --no-print-directory,signoff-port-eco signoff-top-eco eco-checks,$(ECO)/signoff-steps)
+	@echo "signoff: both levels of release 1.1 signed off, and every own check passed"
