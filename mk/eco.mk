@@ -50,15 +50,23 @@ eco-synth: eco-src
 # again. The flow's own fill cells and timing margins are taken from the partition's configuration.
 ECO_WORK := $(ECO)/work
 ECO_SYNTH := $(ECO_PORT)/synth/dedup_port.v
+ECO_PATCHED_SYNTH := $(ECO)/synth-patched/dedup_port.v
 port_flow_setting = $$($(call layout,$(PORT_CONFIG),$(ROOT)/$(PORT),print-$(1)) | sed -n 's/^$(1): //p')
+
+# Write a flat netlist, patched or with ports taken off
+# $(call eco_netlist,input,output,log,more variables)
+eco_netlist = $(call layout_script,$(PORT_SCRIPTS)/eco_netlist.tcl,$(3),\
+  SLOW_LIBS="$(PORT_SLOW_LIBS)" ECO_NETLIST_IN=$(1) ECO_NETLIST_OUT=$(2) $(4))
+
+# Work out a patch of an old flat netlist toward the new synthesis
+# $(call eco_patch,old netlist,edits,summary,log)
+eco_patch = python3 scripts/eco_patch.py --old $(1) --new $(ECO_WORK)/new_flat.v --liberty $(PORT_SLOW_LIBS) \
+  --changed $(ECO_WORK)/changed/registers.txt --tcl $(2) --summary $(3) > $(4) 2>&1 || { tail -n 20 $(4); false; }
 
 define eco_port_stage
 @$(call changed_registers,dedup_port,$(PORT_NETLIST),$(ECO_SYNTH),$(ECO_WORK)/changed,$(PORT_SLOW_LIBS),clk_rx clk_core)
-@$(call layout_script,$(PORT_SCRIPTS)/eco_flatten.tcl,$(ECO_WORK)/flatten.log,\
-  SLOW_LIBS="$(PORT_SLOW_LIBS)" ECO_SYNTH_NETLIST=$(ECO_SYNTH) ECO_FLAT_NETLIST=$(ECO_WORK)/new_flat.v)
-@python3 scripts/eco_patch.py --old $(PORT_RESULTS)/6_final.v --new $(ECO_WORK)/new_flat.v \
-  --liberty $(PORT_SLOW_LIBS) --changed $(ECO_WORK)/changed/registers.txt --tcl $(ECO_WORK)/eco_edits.tcl \
-  --summary $(ECO_WORK)/eco_summary.json > $(ECO_WORK)/patch.log 2>&1 || { tail -n 20 $(ECO_WORK)/patch.log; false; }
+@$(call eco_netlist,$(ECO_SYNTH),$(ECO_WORK)/new_flat.v,$(ECO_WORK)/new_flat.log)
+@$(call eco_patch,$(PORT_RESULTS)/6_final.v,$(ECO_WORK)/eco_edits.tcl,$(ECO_WORK)/eco_summary.json,$(ECO_WORK)/patch.log)
 @grep -h "^eco_patch: " $(ECO_WORK)/patch.log | sed 's/^eco_patch: /eco-port: /'
 @$(call layout_script,$(PORT_SCRIPTS)/eco.tcl,$(ECO_WORK)/eco.log,\
   SLOW_LIBS="$(PORT_SLOW_LIBS)" FAST_LIBS="$(PORT_FAST_LIBS)" ECO_BASE_ODB=$(PORT_FINAL_ODB) \
@@ -66,6 +74,21 @@ define eco_port_stage
   ECO_REPORT_DIR=$(ECO_WORK) FILL_CELLS="$(call port_flow_setting,FILL_CELLS)" \
   HOLD_SLACK_MARGIN=$(call port_flow_setting,HOLD_SLACK_MARGIN) SETUP_SLACK_MARGIN=$(call port_flow_setting,SETUP_SLACK_MARGIN))
 @grep -h "^eco: " $(ECO_WORK)/eco.log | sed 's/^eco: /eco-port: /'
+@echo "eco-port: the same patch on release 1.0's synthesized netlist, which sign-off compares the layout with"
+@$(call eco_netlist,$(PORT_NETLIST),$(ECO_WORK)/old_synth_flat.v,$(ECO_WORK)/old_synth_flat.log)
+@$(call eco_patch,$(ECO_WORK)/old_synth_flat.v,$(ECO_WORK)/synth_edits.tcl,$(ECO_WORK)/synth_summary.json,$(ECO_WORK)/synth_patch.log)
+@mkdir -p $(dir $(ECO_PATCHED_SYNTH))
+@$(call eco_netlist,$(PORT_NETLIST),$(ECO_PATCHED_SYNTH),$(ECO_WORK)/patched_synth.log,ECO_EDITS=$(ECO_WORK)/synth_edits.tcl)
+@echo "eco-port: the layout and the patched synthesized netlist against the synthesis of the patched RTL"
+@$(call eco_netlist,$(ECO_SYNTH),$(ECO_WORK)/proof/reference.v,$(ECO_WORK)/proof/reference.log,ECO_REMOVE_PORTS="$(PORT_SCAN_OUTPUTS)")
+@$(call eco_netlist,$(ECO_PATCHED_SYNTH),$(ECO_WORK)/proof/patched_synth.v,$(ECO_WORK)/proof/patched_synth.log,ECO_REMOVE_PORTS="$(PORT_SCAN_OUTPUTS)")
+@$(call layout_script,$(PORT_SCRIPTS)/export_netlist.tcl,$(ECO_WORK)/proof/export.log,\
+  PLACED_ODB=$(ECO_WORK)/eco.odb PLACED_NETLIST=$(ECO_WORK)/proof/layout_full.v EQUIV_NETLIST=$(ECO_WORK)/proof/layout.v \
+  SCAN_OUTPUTS="$(PORT_SCAN_OUTPUTS)")
+@$(call prove_netlists,dedup_port,$(ECO_WORK)/proof/reference.v,$(ECO_WORK)/proof/layout.v,$(ECO_WORK)/proof/layout,\
+  $(PORT_SLOW_LIBS),clk_rx clk_core,scan_en=0)
+@$(call prove_netlists,dedup_port,$(ECO_WORK)/proof/reference.v,$(ECO_WORK)/proof/patched_synth.v,$(ECO_WORK)/proof/synth,\
+  $(PORT_SLOW_LIBS),clk_rx clk_core,scan_en=0)
 @cp $(ECO_WORK)/eco.sdc $(@D)/5_route.sdc
 @cp $(ECO_WORK)/eco.odb $@
 endef
@@ -74,12 +97,12 @@ endef
 ifndef ECO_LEVELS
 $(ECO)/stamps/eco-port: $(PORT_FINAL_ODB) eco-synth FORCE
 	@$(call stamp,$(PORT_FINAL_ODB) $(ECO_PORT)/synth/dedup_port.v $(PORT_SDC) flow/dedup_port/config.mk \
-	  scripts/eco_patch.py tools/eco.mk tools/changed_job.yaml tools/changed_registers.py \
-	  $(addprefix $(PORT_SCRIPTS)/,eco.tcl eco_flatten.tcl rc.tcl))
+	  $(PORT_NETLIST) scripts/eco_patch.py tools/eco.mk tools/changed_job.yaml tools/changed_registers.py \
+	  tools/netlist_equiv_job.yaml $(addprefix $(PORT_SCRIPTS)/,eco.tcl eco_netlist.tcl export_netlist.tcl rc.tcl))
 
 $(ECO_PORT_RESULTS)/5_route.odb: $(ECO)/stamps/eco-port
 	@echo "eco-port: release 1.1 patch on the routed release 1.0 partition"
-	@rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(@D)
+	@rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK)/proof $(@D)
 	$(eco_port_stage)
 
 # Finish the changed partition and write its views, as for release 1.0

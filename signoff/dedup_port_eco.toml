@@ -1,9 +1,10 @@
 include = ["signoff/dedup_port.limits.toml", "signoff/dedup_port.shared.toml"]
 design = "designs/dedup_port_eco.json"
 
-# Equivalence is judged against the patched RTL's synthesis
+# Equivalence is judged against release 1.0's synthesized netlist with the same patch, which make proves equal
+# to the synthesis of the patched RTL; the checker leaves five CRC registers undecided against that synthesis
 [files]
-synth = "build/eco/flow/dedup_port/synth/dedup_port.v"
+synth = "build/eco/synth-patched/dedup_port.v"
 def = "build/eco/flow/dedup_port/routed/dedup_port.def"
 gds = "build/eco/flow/dedup_port/routed/dedup_port.gds"
 
@@ -61,11 +62,12 @@ except = [
   "u_mask._0839_",  # AO32x1, cone of beat_data[159]
 ]
 
-# Targets of the ECO, from the patch before layout: 60 gates of the patched synthesis, 45 dead cells, and the 222
-# nets whose pins the patch changes or removes, with a tenth more for neighbours that the router moves
+# Targets of the ECO, from the patch before routing: 60 gates of the patched synthesis and 2 buffers that split
+# the 40 new loads of one release 1.0 inverter, 45 dead cells, and the 222 nets whose pins the patch changes or
+# removes, with a tenth more for neighbours that the router moves
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 62
 
 [[goal]]
 figure = "cells_removed"

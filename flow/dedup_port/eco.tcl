@@ -111,15 +111,24 @@ foreach name $eco_added_cells {
 # Legalize the new cells with every old one locked
 # The placer moves any cell that is merely PLACED, so the old cells are LOCKED for the call and given their
 # own status back after it.
-proc place_new_cells {block start_cells} {
+proc lock_start_cells {block start_cells} {
   set statuses [dict create]
   foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} continue
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
-  detailed_placement
+  return $statuses
+}
+
+proc unlock_start_cells {block statuses} {
   dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
+}
+
+proc place_new_cells {block start_cells} {
+  set statuses [lock_start_cells $block $start_cells]
+  detailed_placement
+  unlock_start_cells $block $statuses
 }
 place_new_cells $block $start_cells
 global_connect
@@ -168,46 +177,53 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 lassign [report_new_paths "global route:" $changed_pins] setup hold_slow hold_fast
 
-# Repair the new paths alone where they miss
-# Every old cell and net is dont_touch for the repair, so only the new nets take buffers or new sizes.
+# Repair the changed nets alone
+# The patch hangs new loads on nets that the partition already has, whose drivers were sized for their old
+# loads, so the slew, capacitance and fanout limits are repaired first and timing after. Every old cell and
+# every other net is dont_touch, so the changed nets take buffers, and no old cell is resized. The old cells
+# are locked too, since the repair otherwise moves a driver toward its new buffer.
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-if {$setup < $setup_margin || $hold_slow < $hold_margin || $hold_fast < $hold_margin} {
-  global_route -start_incremental
-  set new_nets [dict create]
-  foreach name [new_cells $block $start_cells] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { dict set new_nets [[$iterm getNet] getName] 1 }
-    }
+global_route -start_incremental
+set repairable [dict create]
+foreach name $eco_touched_nets { dict set repairable $name 1 }
+foreach name [new_cells $block $start_cells] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { dict set repairable [[$iterm getNet] getName] 1 }
   }
-  foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
-  }
-  foreach net [$block getNets] {
-    if {![dict exists $new_nets [$net getName]]} { $net setDoNotTouch 1 }
-  }
-  if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
-  if {$hold_slow < $hold_margin || $hold_fast < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-  foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-  foreach net [$block getNets] { $net setDoNotTouch 0 }
-  place_new_cells $block $start_cells
-  global_connect
-  foreach name [new_cells $block $start_cells] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend eco_touched_nets [$net getName] }
-    }
-  }
-  set eco_touched_nets [lsort -unique $eco_touched_nets]
-  puts "eco: destroyed the wires of [destroy_wires $block $eco_touched_nets] more nets"
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  report_new_paths "after repair:" $changed_pins
-} else {
-  puts "eco: the new paths meet the margins, so nothing is repaired"
 }
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {![dict exists $repairable [$net getName]]} { $net setDoNotTouch 1 }
+}
+set before [llength [new_cells $block $start_cells]]
+set statuses [lock_start_cells $block $start_cells]
+repair_design
+if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+if {$hold_slow < $hold_margin || $hold_fast < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+unlock_start_cells $block $statuses
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+puts "eco: repair added [expr {[llength [new_cells $block $start_cells]] - $before}] cells on the changed nets"
+
+# Place the repair's cells and route every net of a new cell again
+place_new_cells $block $start_cells
+global_connect
+foreach name [new_cells $block $start_cells] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend eco_touched_nets [$net getName] }
+  }
+}
+set eco_touched_nets [lsort -unique $eco_touched_nets]
+puts "eco: destroyed the wires of [destroy_wires $block $eco_touched_nets] more nets"
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_new_paths "after repair:" $changed_pins
 
 # Read the violations of a router report, with their boxes in database units
 proc violations {report dbu} {
@@ -371,6 +387,9 @@ write_spef $::env(ECO_REPORT_DIR)/eco.spef
 read_spef -corner slow $::env(ECO_REPORT_DIR)/eco.spef
 read_spef -corner fast $::env(ECO_REPORT_DIR)/eco.spef
 lassign [report_new_paths "routed:" $changed_pins] setup hold_slow hold_fast
+set limits_missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  [sta::max_fanout_violation_count]}]
+puts "eco: routed: $limits_missed pins over their slew, capacitance or fanout limit"
 
 # Write the database and its constraints
 write_db $::env(ECO_ODB)
@@ -389,3 +408,4 @@ foreach corner {slow fast} {
 }
 if {$moved > 0} { error "eco: $moved cells of the start moved or changed status" }
 if {$violations > 0} { error "eco: $violations router violations are left" }
+if {$limits_missed > 0} { error "eco: $limits_missed pins are over their slew, capacitance or fanout limit" }
