@@ -2,7 +2,7 @@
 
 include tools/eco.mk
 
-.PHONY: eco-src eco-synth eco-port eco-top signoff signoff-port-eco signoff-top-eco eco-checks
+.PHONY: eco-src eco-synth eco-port eco-top eco-no-layout image-eco signoff signoff-port-eco signoff-top-eco eco-checks
 
 ECO := build/eco
 ECO_PATCH := eco/release-1.1.patch
@@ -35,9 +35,20 @@ eco-src: $(ECO_SRC)/applied
 # lays them out again from the patched netlist. The top keeps its release 1.0 netlist. The views time again
 # the checks at inputs whose paths pass an arc between two outputs of one cell (a full adder's CON to SN),
 # which the view writer leaves out.
+# make passes its -o options to no make below it, so the own checks' makes take them from ECO_OLD.
+ECO_OLD_FILES = $(TOP_NETLIST) $(ECO_PORT_RESULTS)/5_route.odb $(ECO_TOP_RESULTS)/5_route.odb
 ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVELS=1 BUILD=$(ECO)/flow PORT_LISTS=$(ECO_SRC)/rtl/dedup_port.f \
   TOP_BUILD=$(ECO_TOP) TOP_PORT_DIR=$(ECO_PORT_ROUTED) TOP_NETLIST=$(TOP_NETLIST) PORT_VIEW_RETIME=1 TOP_VIEW_RETIME=1 \
-  -o $(TOP_NETLIST) -o $(ECO_PORT_RESULTS)/5_route.odb -o $(ECO_TOP_RESULTS)/5_route.odb
+  ECO_OLD="$(addprefix -o ,$(ECO_OLD_FILES))" $(addprefix -o ,$(ECO_OLD_FILES))
+
+# Stop any make that would lay out release 1.1 from its netlists
+ifdef ECO_LEVELS
+$(PORT_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb: eco-no-layout
+
+eco-no-layout:
+	@echo "eco: release 1.1's layouts come from the ECO and release 1.0's top, never from a layout of a netlist"
+	@false
+endif
 
 # Synthesize the patched partition
 eco-synth: eco-src
@@ -123,6 +134,19 @@ endif
 
 eco-top: eco-port $(ECO_TOP_RESULTS)/5_route.odb
 	@$(ECO_MAKE) finish-top views-top
+
+# Picture of the ECO on the routed partition
+ECO_IMAGE ?= doc/img/dedup_port_eco.png
+ECO_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+image-eco: eco-port
+	@echo "image-eco: $(ECO_IMAGE)"
+	@mkdir -p $(dir $(ECO_IMAGE))
+	@QT_QPA_PLATFORM=offscreen PYTHONPATH=scripts python3 scripts/eco_picture.py --def $(ECO_PORT_ROUTED)/dedup_port.def \
+	  --start-def $(PORT_ROUTED_DEF) --lef $(ECO_IMAGE_LEFS) --summary $(ECO_WORK)/eco_summary.json \
+	  --rerouted $(ECO_WORK)/eco_rerouted.txt --out $(ECO_IMAGE) > $(ECO)/image.log 2>&1 || { tail -n 20 $(ECO)/image.log; false; }
+	@grep -h "^eco_picture: " $(ECO)/image.log | sed 's/^eco_picture: /image-eco: /'
 
 # Sign off release 1.1
 # The partition runs first, since the top's levels check reads its verdict.

@@ -101,7 +101,7 @@ $(HANDOFF_WORK)/%/readback.txt: scripts/handoff_readback.tcl FORCE
 
 # The SDCs are written first, in a make of their own, so that a read-back never meets a half-written set
 handoff-readback: handoff-sdc
-	@$(MAKE) --no-print-directory $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(session)/readback.txt)
+	@$(MAKE) --no-print-directory $(ECO_OLD) $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/$(session)/readback.txt)
 
 # Clock trunk of the routed top at the slow and fast corners, with the hand-off constraints of mode func
 TRUNK_CORNERS := slow fast

@@ -26,24 +26,24 @@ signoff-top: $(TOP_ROUTED_DEF) $(TOP_ROUTED_GDS)
 
 # Clock figures of the routed top from its extracted wires
 clock-report-routed-top: $(TOP_FINAL_ODB) $(TOP_SPEF)
-	@$(MAKE) --no-print-directory clock-report-top CLOCK_ODB=$(TOP_FINAL_ODB) CLOCK_SPEF=$(TOP_SPEF) \
+	@$(MAKE) --no-print-directory $(ECO_OLD) clock-report-top CLOCK_ODB=$(TOP_FINAL_ODB) CLOCK_SPEF=$(TOP_SPEF) \
 	  CLOCK_REPORT=$(TOP_BUILD)/clock/clock_routed.txt
 
 # Scan shift through the chains of the final netlists
 PORT_FINAL_NETLIST := $(PORT_RESULTS)/6_final.v
 
 scan-port-routed: $(PORT_FINAL_NETLIST)
-	@$(MAKE) --no-print-directory scan-port SCAN_PORT_NETLIST=$(PORT_FINAL_NETLIST) SCAN_PORT_OUT=$(DFT)/port-routed
+	@$(MAKE) --no-print-directory $(ECO_OLD) scan-port SCAN_PORT_NETLIST=$(PORT_FINAL_NETLIST) SCAN_PORT_OUT=$(DFT)/port-routed
 
 scan-top-routed: $(TOP_FINAL_ODB) $(PORT_FINAL_NETLIST)
-	@$(MAKE) --no-print-directory scan-top SCAN_TOP_ODB=$(TOP_FINAL_ODB) SCAN_TOP_NETLIST=$(DFT)/top-routed/final.v \
+	@$(MAKE) --no-print-directory $(ECO_OLD) scan-top SCAN_TOP_ODB=$(TOP_FINAL_ODB) SCAN_TOP_NETLIST=$(DFT)/top-routed/final.v \
 	  SCAN_TOP_BLOCKS=$(PORT_FINAL_NETLIST) SCAN_TOP_OUT=$(DFT)/top-routed/bench
 
 # Idle power on the routed layouts of both levels
 POWER_ROUTED ?= build/power-routed
 
 idle-power-routed: $(TOP_ROUTED_DEF) $(TOP_SPEF)
-	@$(MAKE) --no-print-directory idle-power POWER=$(POWER_ROUTED) POWER_TOP_DEF=$(TOP_ROUTED_DEF) \
+	@$(MAKE) --no-print-directory $(ECO_OLD) idle-power POWER=$(POWER_ROUTED) POWER_TOP_DEF=$(TOP_ROUTED_DEF) \
 	  POWER_TOP_SPEF=$(TOP_SPEF)
 
 # Utilization of each level at placement, with the layout targets of the level

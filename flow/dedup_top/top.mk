@@ -255,7 +255,8 @@ top_view = $(call layout_script,flow/dedup_port/views.tcl,$(TOP_VIEWS_DIR)/$(1).
   VIEW_RETIME_CHECKS=$(TOP_VIEW_RETIME) $(3))
 
 $(TOP_BUILD)/views.sha256: $(TOP_FINAL_ODB) $(TOP_SPEF) top-always
-	$(call top-checksum,$(TOP_FINAL_ODB) $(TOP_SPEF) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/dedup_port/views.tcl)
+	$(call top-checksum,$(TOP_FINAL_ODB) $(TOP_SPEF) $(TOP_SDC) $(TOP_SHIFT_SDC) flow/dedup_port/views.tcl \
+	  $(TOP_PORT_LIB) $(TOP_PORT_DIR)/dedup_port_typical.lib $(TOP_PORT_LIB_FAST))
 
 $(TOP_VIEWS_DIR)/dedup_top.lef: $(TOP_BUILD)/views.sha256
 	@echo "views-top: abstract and timing views of the routed top, one corner a session"
