@@ -132,7 +132,10 @@ $(ECO_TOP_RESULTS)/5_route.odb: $(ECO)/stamps/top
 
 endif
 
+# The top's clock report reads the partition's view as the tree builder took it, here the changed partition's.
 eco-top: eco-port $(ECO_TOP_RESULTS)/5_route.odb
+	@cmp -s $(ECO_PORT_ROUTED)/dedup_port_slow.lib $(ECO_TOP_RESULTS)/4_cts_dedup_port_slow.lib \
+	  || cp $(ECO_PORT_ROUTED)/dedup_port_slow.lib $(ECO_TOP_RESULTS)/4_cts_dedup_port_slow.lib
 	@$(ECO_MAKE) finish-top views-top
 
 # Picture of the ECO on the routed partition
