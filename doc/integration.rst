@@ -4,15 +4,52 @@ Integration notes
 ``dedup_top`` is one duplicate-removal engine for a group of eight ports.
 The chip places four copies of it, each with its own clocks, resets,
 verdict port and AHB-Lite slave. Both levels are routed to GDS and
-signed off. The sign-off of the partition ``dedup_port`` ended SIGNOFF
-PASS on 27 checks (run record Hold repair at the partition's stream
-inputs), and that of ``dedup_top`` SIGNOFF PASS on 29 checks, with 5 not
-applicable. These notes give you what you need to place and time the
-copies from the views alone.
+signed off. In release 1.1 the sign-off of the partition
+(``dedup_port_eco``) ended SIGNOFF PASS on 28 checks and that of the top
+(``dedup_top_eco``) passed 29 checks and, once its start was set as
+described in the run record, ``frozen``.
+These notes give you what you need to place and time the copies from the
+views alone.
 
 The figures come from the top layout of ``7905804`` on the partition of
-``52d4be7``, timed with the hand-off constraints of ``68042ae``. Each
-names the make target that gives it.
+``52d4be7``, timed with the hand-off constraints of ``68042ae``, which is
+release 1.0. The top's layout and constraints are the same in release
+1.1. Each figure names the make target that gives it.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the field mask inside the partition
+(Dhaulagiri-DEDUP specification, section Field mask). It was made as an
+ECO on release 1.0's routed partition (run record Release 1.1: the field
+mask ECO), and nothing changed at the pins. The abstracts of both levels,
+the top's netlist, DEF and SPEF and the six hand-off constraint files
+are byte-identical to release 1.0's. These changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - partition GDS, and the top GDS that merges it
+     - 62 cells added and 45 removed in the mask unit, their nets routed
+       again; every other cell in its place
+   * - partition timing views
+     - written from the changed layout; the setup and hold checks of
+       ``s_axis_tkeep`` rise by up to 61.3 ps at SS, because release 1.0's
+       views left out paths through a full adder's carry to sum arc
+   * - top timing views
+     - the partition's new views inside, and the checks of
+       ``m_verdict_ready`` raised by up to 4.3 ps at SS for the same
+       reason, so that its setup on the view lies within 0.2 ps of the
+       routed top at SS, TT and FF, where release 1.0's view gave 3.0 ps
+       more at SS
+
+``make eco-top`` writes release 1.1's set to ``build/eco/flow-top/views/``
+and ``build/eco/flow/dedup_port/routed/``, under the same names as the
+release 1.0 files in the table below. ``make handoff-readback`` with the
+release 1.1 settings (it runs in ``make signoff``) passed on all six
+hand-off files with release 1.1's views.
 
 Hand-off views
 --------------
@@ -317,7 +354,11 @@ Mode shift gives the same differences, except at ``rst_core_n``
 (+330.6 ps), and has no bound on ``hresetn`` into the core. Apart from
 ``m_verdict_ready``, the ports with a budget agree within
 1.3 ps, and the views are on the pessimistic side at every output. The
-3.0 ps at ``m_verdict_ready`` was not traced further.
+3.0 ps at ``m_verdict_ready`` is a path that the view writer leaves out,
+through the carry to sum arc of a full adder into ``u_output/count[0]``.
+Release 1.1's views time those checks again (section Release 1.1), and
+its view gives ``m_verdict_ready`` 45.4 ps at SS against the routed top's
+45.6 ps.
 
 The resets are bounded by ``set_max_delay -ignore_clock_latency``, which
 the routed top counts from the pin to the synchronizer or to the

@@ -18,6 +18,25 @@ dedup_port,setup_slack_ns,0.113139
 dedup_port,synth_cells,15780
 dedup_port,timed_endpoints,10130
 dedup_port,wire_length_um,132795
+dedup_port_eco,bench_cycles,8431
+dedup_port_eco,bench_idle_end_ns,7066.8
+dedup_port_eco,bench_idle_start_ns,5777.3
+dedup_port_eco,bench_load_end_ns,5170.1
+dedup_port_eco,bench_load_start_ns,970.1
+dedup_port_eco,bench_lookup_mpps,595.24
+dedup_port_eco,cell_area_um2,2886.94
+dedup_port_eco,core_area_um2,4466.61
+dedup_port_eco,die_area_um2,4771.51
+dedup_port_eco,excepted_endpoints,504
+dedup_port_eco,exceptions,23
+dedup_port_eco,hold_slack_ns,0.018886
+dedup_port_eco,max_delays_ns,20.698
+dedup_port_eco,period_ns,0.84
+dedup_port_eco,power_mw,1.53929
+dedup_port_eco,setup_slack_ns,0.113139
+dedup_port_eco,synth_cells,15795
+dedup_port_eco,timed_endpoints,10130
+dedup_port_eco,wire_length_um,134379
 dedup_top,bench_cycles,8431
 dedup_top,bench_idle_end_ns,7066.8
 dedup_top,bench_idle_start_ns,5777.3
@@ -37,3 +56,22 @@ dedup_top,setup_slack_ns,0.046983
 dedup_top,synth_cells,22976
 dedup_top,timed_endpoints,31779
 dedup_top,wire_length_um,411165
+dedup_top_eco,bench_cycles,8431
+dedup_top_eco,bench_idle_end_ns,7066.8
+dedup_top_eco,bench_idle_start_ns,5777.3
+dedup_top_eco,bench_load_end_ns,5170.1
+dedup_top_eco,bench_load_start_ns,970.1
+dedup_top_eco,bench_lookup_mpps,595.24
+dedup_top_eco,cell_area_um2,4710.42
+dedup_top_eco,core_area_um2,109552
+dedup_top_eco,die_area_um2,112412
+dedup_top_eco,excepted_endpoints,2412
+dedup_top_eco,exceptions,25
+dedup_top_eco,hold_slack_ns,0.013272
+dedup_top_eco,max_delays_ns,15.979
+dedup_top_eco,period_ns,0.84
+dedup_top_eco,power_mw,181.164
+dedup_top_eco,setup_slack_ns,0.046983
+dedup_top_eco,synth_cells,22976
+dedup_top_eco,timed_endpoints,31779
+dedup_top_eco,wire_length_um,411165
