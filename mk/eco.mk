@@ -133,7 +133,8 @@ $(ECO_TOP_RESULTS)/5_route.odb: $(ECO)/stamps/top
 endif
 
 # The top's clock report reads the partition's view as the tree builder took it, here the changed partition's.
-eco-top: eco-port $(ECO_TOP_RESULTS)/5_route.odb
+# Release 1.0's final top is made too, since its DEF is the start of the frozen check of release 1.1's top.
+eco-top: eco-port $(ECO_TOP_RESULTS)/5_route.odb $(TOP_FINAL_ODB)
 	@cmp -s $(ECO_PORT_ROUTED)/dedup_port_slow.lib $(ECO_TOP_RESULTS)/4_cts_dedup_port_slow.lib \
 	  || cp $(ECO_PORT_ROUTED)/dedup_port_slow.lib $(ECO_TOP_RESULTS)/4_cts_dedup_port_slow.lib
 	@$(ECO_MAKE) finish-top views-top

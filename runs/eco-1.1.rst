@@ -19,8 +19,9 @@ eco-port``, the sign-off runs with ``--record`` of ``dedup_port_eco`` and
 ``dedup_top_eco`` that wrote their rows of ``runs/signoff.csv``, and the
 own checks of ``make eco-checks``. Release 1.0's figures come from ``make
 signoff-1.0 SIGNOFF_FLAGS=--release``, which passed on the release 1.0
-layouts (partition DEF 827339038ee8, top DEF 31b8c20e9b22) from sources
-whose release 1.0 files are those of ``91ad014``.
+layouts (partition DEF 827339038ee8, top DEF 31b8c20e9b22), from sources
+that differ from ``91ad014`` only in make files whose changes leave
+release 1.0's steps as they were.
 
 The patch
 ---------
