@@ -4,10 +4,9 @@ Integration notes
 ``dedup_top`` is one duplicate-removal engine for a group of eight ports.
 The chip places four copies of it, each with its own clocks, resets,
 verdict port and AHB-Lite slave. Both levels are routed to GDS and
-signed off. In release 1.1 the sign-off of the partition
-(``dedup_port_eco``) ended SIGNOFF PASS on 28 checks and that of the top
-(``dedup_top_eco``) passed 29 checks and, once its start was set as
-described in the run record, ``frozen``.
+signed off. Release 1.1 is commit ``45f61c9``, whose sign-off with the
+release bars ended SIGNOFF PASS for the partition (``dedup_port_eco``, 29
+checks) and for the top (``dedup_top_eco``, 31 checks).
 These notes give you what you need to place and time the copies from the
 views alone.
 

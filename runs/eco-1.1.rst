@@ -349,6 +349,120 @@ turned into ``&&`` or the other half used (8). All 58 were caught. The two
 selects stuck at 1 are caught only by the frames run, through the cases
 with a type field in a later beat.
 
+Release run
+-----------
+
+Release 1.1 is commit ``45f61c9``. Its release run is ``make signoff``
+from a clean clone of that commit, with an empty build folder, the
+release bars and 14 threads::
+
+   git clone <repository> main && cd main
+   make THREADS=14 SIGNOFF_FLAGS=--release signoff
+
+It rebuilt release 1.0's partition and top, the ECO and the copy of the
+top, ran the sign-off command with ``--release`` on ``dedup_port_eco`` and
+``dedup_top_eco``, and ran every own check of ``make eco-checks``. It
+passed in 56 minutes, and the routed DEFs are byte-identical to those
+of the runs above: release 1.0's partition 827339038ee8, the ECO'd
+partition 3e4b60d27191 and the top 31b8c20e9b22 (first 12 digits of
+SHA-256).
+
+.. code-block:: text
+
+   signoff: signoff-port-eco passed
+   signoff: signoff-top-eco passed
+   eco-checks: handoff-readback passed
+   eco-checks: clock-report-routed-top passed
+   eco-checks: flat-timing passed
+   eco-checks: flat-clocks passed
+   eco-checks: scan-port-routed passed
+   eco-checks: scan-top-routed passed
+   eco-checks: slvt passed
+   eco-checks: idle-power-routed passed
+   eco-checks: xcheck passed
+   signoff: eco-checks passed
+   signoff: both levels of release 1.1 signed off, and every own check passed
+
+Sign-off of ``dedup_port_eco``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 11 s
+   PASS  grid         7 of 7 items passed, 17 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    6 of 6 items passed, 35 s
+   PASS  frozen       7 of 7 items passed, 50 s
+   PASS  parasitics   3 of 3 items passed, 56 s
+   PASS  electrical   13 of 13 items passed, 58 s
+   PASS  crossings    8 of 8 items passed, 58 s
+   PASS  slack        36 of 36 items passed, 59 s
+   PASS  corners      11 of 11 items passed, 63 s
+   PASS  equiv        5 of 5 items passed, 65 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  lvs          7 of 7 items passed, 97 s
+   PASS  constrained  19 of 19 items passed, 145 s
+   PASS  clocks       16 of 16 items passed, 145 s
+   PASS  exceptions   3 of 3 items passed, 146 s
+   PASS  sdc          21 of 21 items passed, 146 s
+   PASS  routing      5 of 5 items passed, 253 s
+   PASS  coverage     3 of 3 items passed, 313 s
+   PASS  bench        16 of 16 items passed, 327 s
+   PASS  drc          3 of 3 items passed, 388 s
+   PASS  power        4 of 4 items passed, 416 s
+   PASS  gatesim      24 of 24 items passed, 417 s
+   PASS  rtl          6 of 6 items passed, 422 s
+   PASS  ir           2 of 2 items passed, 432 s
+   PASS  mutants      2 of 2 items passed, 463 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dedup_port_eco: 29 passed; not applicable: macros, antenna, rebui
+
+Sign-off of ``dedup_top_eco``:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  grid         7 of 7 items passed, 73 s
+   PASS  crossings    9 of 9 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 107 s
+   PASS  parasitics   3 of 3 items passed, 108 s
+   PASS  electrical   13 of 13 items passed, 110 s
+   PASS  slack        42 of 42 items passed, 111 s
+   PASS  corners      11 of 11 items passed, 117 s
+   PASS  design       14 of 14 items passed, 134 s
+   PASS  frozen       27 of 27 items passed, 135 s
+   PASS  rtl          6 of 6 items passed, 221 s
+   PASS  macros       11 of 11 items passed, 236 s
+   PASS  coverage     3 of 3 items passed, 237 s
+   PASS  bench        24 of 24 items passed, 280 s
+   PASS  routing      5 of 5 items passed, 349 s
+   PASS  gatesim      24 of 24 items passed, 392 s
+   PASS  lvs          7 of 7 items passed, 441 s
+   PASS  power        12 of 12 items passed, 577 s
+   PASS  ir           2 of 2 items passed, 745 s
+   PASS  mutants      2 of 2 items passed, 1068 s
+   PASS  drc          3 of 3 items passed, 1246 s
+   PASS  clocks       16 of 16 items passed, 2128 s
+   PASS  constrained  19 of 19 items passed, 2128 s
+   PASS  exceptions   3 of 3 items passed, 2128 s
+   PASS  sdc          29 of 29 items passed, 2130 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dedup_top_eco: 31 passed; not applicable: antenna, rebuilt, fault
+
 What failed on the way
 ----------------------
 
