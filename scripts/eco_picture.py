@@ -6,9 +6,8 @@ import json
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-from trunk_report import macro_sizes, plain, read_components, read_layout
+from trunk_report import draw_die, macro_sizes, plain, read_components, read_layout, save_picture
 
 # Colour, line width and fill of each part, the faint ones first
 STYLES = {
@@ -82,33 +81,11 @@ def main():
             sys.exit(f"eco_picture: FAIL no LEF gives the size of {master}")
         width, height = (round(value * units) for value in sizes[master])
         canvas.shapes(layers[part]).insert(db.Box(x, y, x + width, y + height))
-    die = top.bbox()
-    for shape in top.shapes(layout.layer(db.LayerInfo("OUTLINE"))).each():
-        die = shape.bbox()
-    frame = max(1, die.width() // 500)
-    for edge in (db.Box(die.left, die.bottom, die.right, die.bottom + frame), db.Box(die.left, die.top - frame, die.right, die.top),
-                 db.Box(die.left, die.bottom, die.left + frame, die.top), db.Box(die.right - frame, die.bottom, die.right, die.top)):
-        canvas.shapes(layers["die"]).insert(edge)
+    die = draw_die(layout, canvas, layers["die"], 500)
     print(f"eco_picture: {len(added)} added cells, {len(removed)} removed, {len(found)} rerouted nets drawn")
 
     # Draw the picture
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(picture, False)
-    for name, (colour, width, fill) in STYLES.items():
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{list(STYLES).index(name) + 1}/0@1"
-        properties.frame_color = colour
-        properties.fill_color = colour
-        properties.dither_pattern = 0 if fill else 1
-        properties.width = width
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(die.to_dtype(picture.dbu).enlarged(1, 1))
-    height = round(args.width * die.height() / die.width())
-    view.save_image(args.out, args.width, height)
+    height = save_picture(picture, STYLES, die, 1, args.out, args.width)
     print(f"eco_picture: wrote {args.out}, {args.width} by {height} pixels")
 
 

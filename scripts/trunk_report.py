@@ -118,6 +118,41 @@ def read_layout(def_path, lefs):
     return layout
 
 
+def draw_die(layout, canvas, layer, divisor):
+    """Frame the die of a read layout on a picture's layer, a line of 1/divisor of its width, and give its box."""
+    top = layout.top_cell()
+    die = top.bbox()
+    for shape in top.shapes(layout.layer(db.LayerInfo("OUTLINE"))).each():
+        die = shape.bbox()
+    frame = max(1, die.width() // divisor)
+    for edge in (db.Box(die.left, die.bottom, die.right, die.bottom + frame), db.Box(die.left, die.top - frame, die.right, die.top),
+                 db.Box(die.left, die.bottom, die.left + frame, die.top), db.Box(die.right - frame, die.bottom, die.right, die.top)):
+        canvas.shapes(layer).insert(edge)
+    return die
+
+
+def save_picture(picture, styles, die, margin, out, width):
+    """Draw a picture whose layers follow the styles in order, and give its height in pixels."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(picture, False)
+    for name, (colour, line, fill) in styles.items():
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{list(styles).index(name) + 1}/0@1"
+        properties.frame_color = colour
+        properties.fill_color = colour
+        properties.dither_pattern = 0 if fill else 1
+        properties.width = line
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_box(die.to_dtype(picture.dbu).enlarged(margin, margin))
+    height = round(width * die.height() / die.width())
+    view.save_image(out, width, height)
+    return height
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -181,34 +216,12 @@ def main():
             width, height = height, width
         canvas.shapes(layers[part]).insert(db.Box(x, y, x + width, y + height))
         counts[part] += 1
-    die = top.bbox()
-    for shape in top.shapes(layout.layer(db.LayerInfo("OUTLINE"))).each():
-        die = shape.bbox()
-    frame = max(1, die.width() // 2000)
-    for edge in (db.Box(die.left, die.bottom, die.right, die.bottom + frame), db.Box(die.left, die.top - frame, die.right, die.top),
-                 db.Box(die.left, die.bottom, die.left + frame, die.top), db.Box(die.right - frame, die.bottom, die.right, die.top)):
-        canvas.shapes(layers["die"]).insert(edge)
+    die = draw_die(layout, canvas, layers["die"], 2000)
     print(f"trunk: {len(found)} tree nets, {counts['gate']} gates and roots, {counts['cell']} tree cells, "
           f"{counts['leaf']} leaves, {counts['macro']} blocks")
 
     # Draw the picture, the faint parts first
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(picture, False)
-    for name, (colour, width, fill) in STYLES.items():
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{list(STYLES).index(name) + 1}/0@1"
-        properties.frame_color = colour
-        properties.fill_color = colour
-        properties.dither_pattern = 0 if fill else 1
-        properties.width = width
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_box(die.to_dtype(picture.dbu).enlarged(2, 2))
-    height = round(args.width * die.height() / die.width())
-    view.save_image(args.out, args.width, height)
+    height = save_picture(picture, STYLES, die, 2, args.out, args.width)
     print(f"trunk: wrote {args.out}, {args.width} by {height} pixels")
 
 
