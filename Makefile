@@ -195,3 +195,4 @@ include mk/flat.mk
 include mk/handoff.mk
 include mk/signoff.mk
 include mk/eco.mk
+include mk/trunk.mk

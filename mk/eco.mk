@@ -2,7 +2,7 @@
 
 include tools/eco.mk
 
-.PHONY: eco-src eco-synth eco-port eco-top eco-no-layout image-eco signoff signoff-port-eco signoff-top-eco eco-checks
+.PHONY: eco-src eco-synth eco-port eco-top eco-no-layout image-eco signoff-1.1 signoff-port-eco signoff-top-eco eco-checks
 
 ECO := build/eco
 ECO_PATCH := eco/release-1.1.patch
@@ -174,6 +174,6 @@ eco-checks: eco-top
 	@$(call run_checks,eco-checks,$(ECO_CHECK_MAKE),$(ECO_CHECK_TARGETS),$(ECO)/own-checks)
 
 # Build release 1.0 and the ECO, and sign off release 1.1 with every own check
-signoff: eco-top
-	@$(call run_checks,signoff,$(MAKE) --no-print-directory,signoff-port-eco signoff-top-eco eco-checks,$(ECO)/signoff-steps)
-	@echo "signoff: both levels of release 1.1 signed off, and every own check passed"
+signoff-1.1: eco-top
+	@$(call run_checks,signoff-1.1,$(MAKE) --no-print-directory,signoff-port-eco signoff-top-eco eco-checks,$(ECO)/signoff-steps)
+	@echo "signoff-1.1: both levels of release 1.1 signed off, and every own check passed"

@@ -6,8 +6,8 @@ CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: test test-scripts test-scripts-eco bench-top bench-port bench-top-eco bench-port-eco xcheck-eco
 
 # Run the continuous-integration set
-# It builds release 1.0's partition and the top's netlist, and runs the bench of release 1.1. Release 1.0's
-# own bench, which has not changed since its sign-off, runs in signoff-1.0.
+# It builds release 1.0's partition and the top's netlist, and runs the bench of release 1.1, which release
+# 1.2 shares. Release 1.0's own bench, which has not changed since its sign-off, runs in signoff-1.0.
 test: test-scripts test-scripts-eco xcheck-eco ci-flow bench-top-eco bench-port-eco
 
 # Check the model, the generated files and the own scripts
@@ -15,6 +15,7 @@ test-scripts:
 	@echo "test-scripts: model, case files, design descriptions and layout check"
 	python3 tests/cases/gen_cases.py --check
 	python3 scripts/make_designs.py --check
+	signoff validate signoff/dedup_top_trunk.toml
 	python3 -m pytest -q model tests
 
 # Run the bench and its mutants at each level
