@@ -69,14 +69,17 @@ trunk-trace: eco-trunk
 	@sed 's/^/trunk-trace: /' $(TRUNK)/trace.txt
 
 # Check the trunk's M6 against its rule
-# Release 1.1's DEF must fail, since its trunk is drawn at the least width.
+# Release 1.1's DEF must fail with narrow metal, since its rule asks for 64 nm. Any other end is a fault.
 trunk-width: eco-trunk
 	@echo "trunk-width: M6 of the clk_core trunk of release 1.2 against the clk_trunk rule"
 	@python3 scripts/trunk_width.py --def $(TRUNK_ROUTED_DEF) --lef $(TRUNK_LEF)
 
 trunk-width-1.1: eco-top
 	@echo "trunk-width-1.1: the same check on release 1.1's top, which must fail"
-	@! python3 scripts/trunk_width.py --def $(ECO_TOP)/routed/dedup_top.def --lef $(TRUNK_LEF)
+	@mkdir -p $(TRUNK)
+	@python3 scripts/trunk_width.py --def $(ECO_TOP)/routed/dedup_top.def --lef $(TRUNK_LEF) > $(TRUNK)/width_1.1.txt; \
+	  status=$$?; cat $(TRUNK)/width_1.1.txt; \
+	  test $$status -eq 1 && grep -q "^trunk_width: FAIL .*(narrow metal)$$" $(TRUNK)/width_1.1.txt
 
 # Sign off release 1.2's top, whose partition is release 1.1's with its verdict
 signoff-top-trunk: eco-trunk
