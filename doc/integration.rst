@@ -4,16 +4,53 @@ Integration notes
 ``dedup_top`` is one duplicate-removal engine for a group of eight ports.
 The chip places four copies of it, each with its own clocks, resets,
 verdict port and AHB-Lite slave. Both levels are routed to GDS and
-signed off. Release 1.1 is commit ``45f61c9``, whose sign-off with the
-release bars ended SIGNOFF PASS for the partition (``dedup_port_eco``, 29
-checks) and for the top (``dedup_top_eco``, 31 checks).
+signed off. Release 1.2 is the current release. It routes the
+``clk_core`` trunk again with its rule, as a metal-only ECO on release
+1.1's routed top, and changes nothing at the pins. Release 1.1 is commit
+``45f61c9``, whose sign-off with the release bars ended SIGNOFF PASS for
+the partition (``dedup_port_eco``, 29 checks) and for the top
+(``dedup_top_eco``, 31 checks). Release 1.2 has release 1.1's partition.
 These notes give you what you need to place and time the copies from the
 views alone.
 
 The figures come from the top layout of ``7905804`` on the partition of
 ``52d4be7``, timed with the hand-off constraints of ``68042ae``, which is
-release 1.0. The top's layout and constraints are the same in release
-1.1. Each figure names the make target that gives it.
+release 1.0, except where a section says otherwise. The top's layout and
+constraints are the same in release 1.1, and release 1.2 moves the
+timing views of the top by at most 0.02 ps. Each figure names the make
+target that gives it.
+
+Release 1.2
+-----------
+
+Release 1.2 gives the trunk's rule ``clk_trunk`` the width that M6 can
+take and routes the three trunk nets again with it (section Clock trunk
+and gates, and run record Release 1.2: the clock trunk's rule). No cell
+was added, removed, resized or moved, and no other net's wires changed.
+Nothing changed at the pins. Against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - top GDS, routed DEF and SPEF
+     - the trunk's wires on M1 to M6 between the clock pin and the hub,
+       and the rule ``clk_trunk`` in the DEF (M6 0.032 um wide at
+       0.064 um spacing, where it read 0.064 um at 0.064 um)
+   * - top timing views
+     - values moved by at most 0.02 ps at SS, TT and FF
+   * - hand-off constraints
+     - three files differ in one hold budget by 0.1 ps: the verdict
+       outputs' at SS in both modes, and ``m_verdict_ready``'s in mode
+       func at TT, where rise and fall now share one value; the other
+       three files are byte-identical
+   * - top abstract, top netlist, partition views
+     - byte-identical to release 1.1's
+
+``make eco-trunk`` writes release 1.2's set to ``build/trunk/flow-top/views/``
+under the same names as the release 1.0 files in the table below. The
+partition's files are release 1.1's in ``build/eco/flow/dedup_port/routed/``.
 
 Release 1.1
 -----------
@@ -404,21 +441,33 @@ partitions and banks.
 
 ``clk_core`` enters on M4 at the middle of the west edge, at (0.042,
 209.436) um. Three ``BUFx12f`` repeaters carry it east along the middle
-channel to the hub. The trunk nets carry the rule ``clk_trunk`` (0.064 um
-wide at 0.064 um spacing on M6), but the router tapered them, so they are
-drawn 0.032 um wide, the layer's default. At SS the report gives:
+channel to the hub, on M6 at the layer's width of 0.032 um, 111.4 um in
+all. The trunk nets carry the rule ``clk_trunk``, which keeps other metal
+on M6 at least 0.064 um away, twice the layer's spacing. The nearest M6
+wire lies 0.096 um off (``make trunk-width``).
+
+The plan gives the trunk double width, but M6 takes no 0.064 um wire. The
+kit allows only odd multiples of 0.032 um that span an odd number of
+tracks (0.032, 0.160, 0.288 um and up), and the router drew release 1.0's
+0.064 um rule at 0.032 um. The least wider width, 0.160 um, was drawn as a
+trial (``make trunk-wide-trial``). Its extra capacitance made the trunk
+13.1 ps slower at SS under the sign-off constraints, so the latest leaf
+reached 594.5 ps, over the 590 ps limit. Release 1.2 therefore keeps the
+layer's width, and the layout now agrees with the rule (run record
+Release 1.2: the clock trunk's rule). The report gives, with arrivals at
+each repeater's output, late and early:
 
 .. code-block:: text
 
    clk_core trunk, 3 repeaters from the pin to the hub
      net                  rule       rule width, space routed um by layer (drawn width um)
-     clk_core             clk_trunk  M6 0.064, 0.064   M6 37.8 (0.032)
-     clk_core_trunk9417   clk_trunk  M6 0.064, 0.064   M6 36.8 (0.032)
-     clk_core_trunk9418   clk_trunk  M6 0.064, 0.064   M6 37.1 (0.032)
-     repeater             cell                   place um            orient     late    early
-     clk_core_trunk9842   BUFx12f_ASAP7_75t_R    (37.854, 209.250)   MX         35.5     30.7
-     clk_core_trunk9843   BUFx12f_ASAP7_75t_R    (75.600, 209.250)   MX         65.1     56.5
-     clk_core_trunk9844   BUFx12f_ASAP7_75t_R    (113.562, 209.250)  MX        106.1     89.0
+     clk_core             clk_trunk  M6 0.032, 0.064   M6 37.8 (0.032)
+     clk_core_trunk9417   clk_trunk  M6 0.032, 0.064   M6 36.6 (0.032)
+     clk_core_trunk9418   clk_trunk  M6 0.032, 0.064   M6 37.0 (0.032)
+     repeater             cell                   place um                 SS late, early    FF late, early
+     clk_core_trunk9842   BUFx12f_ASAP7_75t_R    (37.854, 209.250)   MX      35.5, 30.7        18.4, 16.1
+     clk_core_trunk9843   BUFx12f_ASAP7_75t_R    (75.600, 209.250)   MX      65.1, 56.5        35.1, 30.7
+     clk_core_trunk9844   BUFx12f_ASAP7_75t_R    (113.562, 209.250)  MX     106.1, 89.0        57.1, 48.8
 
 The last repeater drives the eleven gates, which stand side by side on
 one row from x = 116.370 to 126.630 um, and the root of the ungated
@@ -714,7 +763,8 @@ pattern through each chain of the final netlists, and it passed on all
 Known weaknesses
 ----------------
 
-The README lists the engine's open weaknesses. These concern you:
+The Dhaulagiri-DEDUP release notes list the open weaknesses of each
+release. These concern you:
 
 * The margins are small. Sign-off of the top found 47.0 ps of setup at
   SS and 13.3 ps of hold at FF. Flat timing across both levels finds
@@ -732,5 +782,6 @@ The README lists the engine's open weaknesses. These concern you:
 * The views overstate the slack of the reset bounds and of ``hresetn``
   into the core, and their clock-to-output arcs carry no derate (see
   Derates on the views).
-* The trunk's double-width rule was not drawn (see Clock trunk and
-  gates).
+* The trunk is drawn at M6's own width with double spacing, not at the
+  double width that the plan gives, which M6 does not take, and the least
+  wider width breaks the insertion limit (see Clock trunk and gates).

@@ -224,13 +224,34 @@ record on top.
      - 0
      - 0
      - 4,710 um2 at sign-off
+   * - ``dedup_top``, trunk routed again with ``clk_trunk`` at M6's
+       0.032 um and 0.064 um spacing, on release 1.1's top
+     - ``d8dac14``
+     - GDS, full sign-off
+     - 44.5 ps (47.0 ps)
+     - 0 (0)
+     - 14.2 ps (13.3 ps)
+     - -
+     - 0
+     - 4,710 um2 at sign-off
+   * - ``dedup_top``, trial of ``clk_trunk`` at 0.160 um and 0.096 um
+       spacing, on release 1.1's top
+     - ``d8dac14``
+     - GDS, clock report
+     - 44.2 ps
+     - 0
+     - 14.2 ps
+     - -
+     - 0
+     - -
 
 The runs of the partition's first route are described in the run record
 *First route of the port partition*, the top's in *Top placement at 840
 ps*, *Top clock tree* and *Top routed to GDS at 840 ps*. The rebuilt
 partition of ``52d4be7`` is described in *Hold repair at the partition's
 stream inputs*, the top of ``7905804`` in *Top clock trim and verdict
-path*, and the bench runs of ``910433d`` in *Bench runs for the review and
-the survivors*. The top's runs
+path*, the bench runs of ``910433d`` in *Bench runs for the review and the
+survivors*, and the trunk runs of ``d8dac14`` in *Release 1.2: the clock
+trunk's rule*. The top's runs
 from ``a04db76*`` were built in a second build folder
 (``TOP_BUILD=build/flow-top2``).

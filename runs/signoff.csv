@@ -75,3 +75,22 @@ dedup_top_eco,setup_slack_ns,0.046983
 dedup_top_eco,synth_cells,22976
 dedup_top_eco,timed_endpoints,31779
 dedup_top_eco,wire_length_um,411165
+dedup_top_trunk,bench_cycles,8431
+dedup_top_trunk,bench_idle_end_ns,7066.8
+dedup_top_trunk,bench_idle_start_ns,5777.3
+dedup_top_trunk,bench_load_end_ns,5170.1
+dedup_top_trunk,bench_load_start_ns,970.1
+dedup_top_trunk,bench_lookup_mpps,595.24
+dedup_top_trunk,cell_area_um2,4710.42
+dedup_top_trunk,core_area_um2,109552
+dedup_top_trunk,die_area_um2,112412
+dedup_top_trunk,excepted_endpoints,2412
+dedup_top_trunk,exceptions,25
+dedup_top_trunk,hold_slack_ns,0.013272
+dedup_top_trunk,max_delays_ns,15.979
+dedup_top_trunk,period_ns,0.84
+dedup_top_trunk,power_mw,181.164
+dedup_top_trunk,setup_slack_ns,0.04699
+dedup_top_trunk,synth_cells,22976
+dedup_top_trunk,timed_endpoints,31779
+dedup_top_trunk,wire_length_um,411164
