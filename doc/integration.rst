@@ -4,9 +4,11 @@ Integration notes
 ``dedup_top`` is one duplicate-removal engine for a group of eight ports.
 The chip places four copies of it, each with its own clocks, resets,
 verdict port and AHB-Lite slave. Both levels are routed to GDS and
-signed off. Release 1.2 is the current release. It routes the
-``clk_core`` trunk again with its rule, as a metal-only ECO on release
-1.1's routed top, and changes nothing at the pins. Release 1.1 is commit
+signed off. Release 1.2 is commit ``d7be253``, whose sign-off with the
+release bars ended SIGNOFF PASS for the top (``dedup_top_trunk``, 31
+checks) on release 1.1's partition (``dedup_port_eco``, 29 checks). It
+routes the ``clk_core`` trunk again with its rule, as a metal-only ECO on
+release 1.1's routed top, and changes nothing at the pins. Release 1.1 is commit
 ``45f61c9``, whose sign-off with the release bars ended SIGNOFF PASS for
 the partition (``dedup_port_eco``, 29 checks) and for the top
 (``dedup_top_eco``, 31 checks). Release 1.2 has release 1.1's partition.

@@ -8,8 +8,8 @@ at both levels.
 Release 1.2
 -----------
 
-Release 1.2 makes the ``clk_core`` trunk and its rule ``clk_trunk``
-agree. Releases 1.0 and 1.1 gave the rule 0.064 um on M6, a width that M6
+Release 1.2 is commit ``d7be253``. It makes the ``clk_core`` trunk and
+its rule ``clk_trunk`` agree. Releases 1.0 and 1.1 gave the rule 0.064 um on M6, a width that M6
 does not take (ASAP7 design rule manual, section M6-M7 design rules), so
 the router drew the three trunk nets at the layer's 0.032 um and wrote
 them as taper. The next width that M6 takes, 0.160 um, was drawn as a
@@ -36,10 +36,17 @@ budget by 0.1 ps (integration notes, section Release 1.2).
 Sign-off of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of release 1.2 is ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of its commit. It rebuilds release 1.0's layouts
-and both ECOs, signs off releases 1.1 and 1.2 with the release bars, and
-runs the own checks of both.
+``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean checkout of
+``d7be253`` with ``THREADS=14``. It rebuilt release 1.0's layouts and
+both ECOs, ran the sign-off command with its release bars on
+``dedup_port_eco``, ``dedup_top_eco`` and ``dedup_top_trunk``, and ran
+the own checks of releases 1.1 and 1.2 (``make eco-checks`` and ``make
+trunk-checks``). It passed in 111 minutes: ``dedup_port_eco`` SIGNOFF
+PASS on 29 checks, ``dedup_top_eco`` on 31 and ``dedup_top_trunk`` on
+31, each with its figures compared with its rows in ``runs/signoff.csv``.
+The routed DEFs are byte-identical to those of the recorded runs
+(release 1.2's top 7a7fba22cf62, first 12 digits of SHA-256; run record
+Release 1.2: the clock trunk's rule, section Release run).
 
 A full sign-off run with ``--record`` at ``d8dac14`` wrote the rows of
 ``dedup_top_trunk`` in ``runs/signoff.csv`` and ended SIGNOFF PASS on

@@ -235,6 +235,39 @@ The trial's SS figures come from its clock report, and its routed timing
 at the slow corner gave 44.2 ps of setup, against 44.5 ps on release 1.2,
 with the same hold.
 
+Release run
+-----------
+
+Release 1.2 is commit ``d7be253``. Its release run is ``make signoff``
+from a clean clone of that commit, with an empty build folder, the
+release bars and 14 threads::
+
+   git clone <repository> main && cd main
+   make THREADS=14 SIGNOFF_FLAGS=--release signoff
+
+It rebuilt release 1.0's partition and top, release 1.1's ECO and copy of
+the top and release 1.2's trunk ECO, ran the sign-off command with
+``--release`` on ``dedup_port_eco``, ``dedup_top_eco`` and
+``dedup_top_trunk``, and ran the own checks of ``make eco-checks`` and
+``make trunk-checks``. It passed in 111 minutes, and the routed DEFs are
+byte-identical to those of the recorded runs: release 1.0's partition
+827339038ee8, release 1.1's partition 3e4b60d27191 and top 31b8c20e9b22,
+and release 1.2's top 7a7fba22cf62 (first 12 digits of SHA-256).
+
+.. code-block:: text
+
+   signoff-1.1: signoff-port-eco passed
+   signoff-1.1: signoff-top-eco passed
+   signoff-1.1: eco-checks passed
+   signoff: signoff-1.1 passed
+   signoff: signoff-top-trunk passed
+   signoff: trunk-checks passed
+   signoff: releases 1.1 and 1.2 signed off, and every own check passed
+
+   SIGNOFF PASS dedup_port_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dedup_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS dedup_top_trunk: 31 passed; not applicable: antenna, rebuilt, faults
+
 What was not done
 -----------------
 
