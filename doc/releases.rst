@@ -46,7 +46,10 @@ PASS on 29 checks, ``dedup_top_eco`` on 31 and ``dedup_top_trunk`` on
 31, each with its figures compared with its rows in ``runs/signoff.csv``.
 The routed DEFs are byte-identical to those of the recorded runs
 (release 1.2's top 7a7fba22cf62, first 12 digits of SHA-256; run record
-Release 1.2: the clock trunk's rule, section Release run).
+Release 1.2: the clock trunk's rule, section Release run). ``make
+signoff-1.0 SIGNOFF_FLAGS=--release`` then ran in the same clone on
+release 1.0's layouts and passed in 61 minutes, with ``dedup_port``
+SIGNOFF PASS on 28 checks and ``dedup_top`` on 30.
 
 A full sign-off run with ``--record`` at ``d8dac14`` wrote the rows of
 ``dedup_top_trunk`` in ``runs/signoff.csv`` and ended SIGNOFF PASS on

@@ -268,6 +268,16 @@ and release 1.2's top 7a7fba22cf62 (first 12 digits of SHA-256).
    SIGNOFF PASS dedup_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS dedup_top_trunk: 31 passed; not applicable: antenna, rebuilt, faults
 
+``make signoff-1.0 SIGNOFF_FLAGS=--release`` then ran in the same clone,
+on release 1.0's layouts, and passed in 61 minutes with every own check
+of release 1.0:
+
+.. code-block:: text
+
+   SIGNOFF PASS dedup_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dedup_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff-1.0: both levels of release 1.0 signed off, and every own check passed
+
 What was not done
 -----------------
 
