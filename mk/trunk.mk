@@ -102,6 +102,10 @@ trunk-wide-trial:
 trunk-check-%: eco-trunk
 	@$(TRUNK_CHECK_MAKE) $*
 
+# One own check on release 1.1's layouts, for comparison (make eco-check-trunk-report, say)
+eco-check-%: eco-top
+	@$(ECO_CHECK_MAKE) $*
+
 trunk-checks: eco-trunk
 	@$(call run_checks,trunk-checks,$(TRUNK_CHECK_MAKE),$(TRUNK_CHECK_TARGETS),$(TRUNK)/own-checks)
 	@$(call run_checks,trunk-checks,$(MAKE) --no-print-directory,trunk-trace trunk-width trunk-width-1.1,$(TRUNK)/own-checks)

@@ -11,8 +11,12 @@ release 1.1's RTL, bench, netlists and partition.
 The figures below come from commit ``d8dac14``: the ECO stage of ``make
 eco-trunk``, the trial of ``make trunk-wide-trial``, the own checks of
 ``make trunk-checks``, and the full sign-off run with ``--record`` of
-``dedup_top_trunk`` that wrote its rows of ``runs/signoff.csv``. Release
-1.1's figures are those of its record at ``91ad014``.
+``dedup_top_trunk`` that wrote its rows of ``runs/signoff.csv``. That run
+read a layout made a few minutes before ``d8dac14`` from sources that
+differ from it in comments only, and the ECO stage at ``d8dac14`` wrote
+the same database again byte for byte. Release 1.1's figures are those of
+its record at ``91ad014``, except the trunk report's (section Before and
+after).
 
 Cause
 -----
@@ -71,8 +75,7 @@ of the LEF's 0.160 um cut class, which the LEF defines no via for. A
 first version that stepped each run down to 0.032 um over its vias left
 six rect-only violations, and one that let the wide run reach the west
 edge at the clock pin drew the router's warning for metal near the die's
-edge. The
-final trial routed with no violation, no antenna fault and no wiring
+edge. The final trial routed with no violation, no antenna fault and no wiring
 fault, and changed no cell and no other net.
 
 The wider wire is slower, since its capacitance loads the repeaters and
@@ -169,11 +172,16 @@ trace and both trunk checks.
 Before and after
 ----------------
 
-Release 1.1 is its record at ``91ad014``. Release 1.2 and the 0.160 um
-trial come from ``d8dac14``. The trunk's arrivals are the trunk report's
-(``make trunk-report``, hand-off constraints of mode func), at each
-repeater's output, late. The clock figures are the clock report's and
-``make flat-clocks``'s, with the sign-off constraints.
+The trunk's arrivals and lengths are the trunk report's (hand-off
+constraints of mode func), at each repeater's output, late, run at
+``d8dac14`` on each layout: ``make eco-check-trunk-report`` for release
+1.1 (its report equals release 1.0's in the integration notes), ``make
+trunk-check-trunk-report`` for release 1.2, and the same with
+``TRUNK=build/trunk-wide TRUNK_WIDTH=0.160 TRUNK_SPACING=0.096`` for the
+trial. The clock figures are the clock report's and ``make
+flat-clocks``'s, with the sign-off constraints. The other figures of
+release 1.1 are its record at ``91ad014``, and those of release 1.2 come
+from ``d8dac14``.
 
 .. list-table::
    :header-rows: 1
