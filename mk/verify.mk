@@ -16,7 +16,9 @@ test-scripts:
 	python3 tests/cases/gen_cases.py --check
 	python3 scripts/make_designs.py --check
 	signoff validate signoff/dedup_top_trunk.toml
-	python3 -m pytest -q model tests
+	signoff validate signoff/dedup_port_spare.toml
+	signoff validate signoff/dedup_top_spare.toml
+	LAYOUT_TOOL=$(LAYOUT_TOOL) FLOW_HOME=$(FLOW_HOME) python3 -m pytest -q model tests
 
 # Run the bench and its mutants at each level
 bench-top:
