@@ -196,3 +196,4 @@ include mk/handoff.mk
 include mk/signoff.mk
 include mk/eco.mk
 include mk/trunk.mk
+include mk/spare.mk

@@ -1,6 +1,6 @@
 # Release 1.2
 
-.PHONY: eco-trunk trunk-wide-trial trunk-trace trunk-width trunk-width-1.1 trunk-checks signoff-top-trunk signoff
+.PHONY: eco-trunk trunk-wide-trial trunk-trace trunk-width trunk-width-1.1 trunk-checks signoff-top-trunk signoff-1.2
 
 TRUNK := build/trunk
 TRUNK_WORK := $(TRUNK)/work
@@ -112,6 +112,6 @@ trunk-checks: eco-trunk
 
 # Build release 1.0 and both ECOs, and sign off releases 1.1 and 1.2 with every own check
 # Release 1.2 has release 1.1's partition, so its top's levels check reads the verdict of release 1.1's run.
-signoff: eco-trunk
-	@$(call run_checks,signoff,$(MAKE) --no-print-directory,signoff-1.1 signoff-top-trunk trunk-checks,$(TRUNK)/signoff-steps)
-	@echo "signoff: releases 1.1 and 1.2 signed off, and every own check passed"
+signoff-1.2: eco-trunk
+	@$(call run_checks,signoff-1.2,$(MAKE) --no-print-directory,signoff-1.1 signoff-top-trunk trunk-checks,$(TRUNK)/signoff-steps)
+	@echo "signoff-1.2: releases 1.1 and 1.2 signed off, and every own check passed"

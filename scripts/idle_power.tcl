@@ -144,6 +144,25 @@ foreach window {load idle} {
   puts $report $line
 }
 if {[dict get $power load] <= 0} { fail "full-load power of $level is zero" }
+
+# Give the spare cells' leakage, which the totals above hold
+set spares [get_cells -quiet [setting POWER_SPARES spare_*]]
+if {[llength $spares] > 0} {
+  with_output_to_variable text {report_power -instances $spares -digits 8}
+  set spare_leakage 0.0
+  set counted 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+        && [string is double -strict $leakage]} {
+      set spare_leakage [expr {$spare_leakage + $leakage}]
+      incr counted
+    }
+  }
+  if {$counted != [llength $spares]} { fail "the power report gives $counted of [llength $spares] spare cells" }
+  set line [format "%s spare cells %d, leakage %.4f uW" $level $counted [expr {1e6 * $spare_leakage}]]
+  puts "idle-power: $line"
+  puts $report $line
+}
 puts $report "cells load [dict get $power load] idle [dict get $power idle]"
 
 # Add the partitions from their own runs
