@@ -136,19 +136,34 @@ foreach line [split $text "\n"] {
 
 # Check that a clock arrives at every register
 # An unclocked register drops out of every path group, so it would pass unseen.
+# A spare flop's clock pin is held low by a tie cell, so it is counted apart, and only a tie cell of the list
+# may hold one.
+set tie_cells [expr {[info exists ::env(FLAT_TIE_CELLS)] ? $::env(FLAT_TIE_CELLS) : "TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R"}]
+proc tied_clock {pin tie_cells} {
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] != 1} { return 0 }
+  return [expr {[get_property [get_cells -of_objects $drivers] ref_name] in $tie_cells}]
+}
+
 set registers [all_registers -clock_pins]
 set unclocked {}
+set tied {}
 foreach pin $registers {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-    lappend unclocked [get_full_name $pin]
+    if {[tied_clock $pin $tie_cells]} {
+      lappend tied [get_full_name $pin]
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
   }
 }
 if {[llength $unclocked] > 0} {
   fail "$session, no clock arrives at [llength $unclocked] of [llength $registers] register clock pins,\
     [lindex $unclocked 0] the first"
 }
-puts "flat: $session, a clock arrives at each of [llength $registers] register clock pins"
+puts "flat: $session, a clock arrives at each of [expr {[llength $registers] - [llength $tied]}] register clock pins,\
+  and a tie cell holds [llength $tied] more[expr {[llength $tied] ? ", [lindex $tied 0] the first" : ""}]"
 
 # Stop here when the clock figures only need the design loaded
 if {[info exists ::flat_load_only]} {

@@ -54,9 +54,32 @@ if {$parasitics eq "none"} {
 # Collect the pins that must carry activity from the run
 # Register and clock gate outputs and input ports set the activity of every other net, so
 # only these are counted against the limit.
+# A register whose clock a tie cell holds, as a spare flop's, never switches, so its outputs are set still
+# and left out of the count.
+set tie_cells [setting POWER_TIE_CELLS "TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R"]
+set held_names [dict create]
+foreach clock [all_registers -clock_pins] {
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] in $tie_cells} {
+    dict set held_names [get_full_name [get_cells -of_objects $clock]] 1
+  }
+}
+set held {}
+set registers {}
+foreach register [all_registers] {
+  if {[dict exists $held_names [get_full_name $register]]} {
+    lappend held $register
+  } else {
+    lappend registers $register
+  }
+}
+if {[llength $held] > 0} {
+  set_power_activity -pins [get_pins -of_objects $held -filter "direction == output"] -activity 0 -duty 0.5
+  puts "idle-power: $level has [llength $held] registers with their clock held by a tie cell, set still"
+}
 set gates [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICGx*"] -filter "direction == output"]
 set sources {}
-foreach pin [concat [get_pins -quiet -of_objects [all_registers] -filter "direction == output"] $gates] {
+foreach pin [concat [get_pins -quiet -of_objects $registers -filter "direction == output"] $gates] {
   lappend sources [get_full_name $pin]
 }
 foreach port [all_inputs] {

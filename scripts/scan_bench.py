@@ -11,6 +11,8 @@ from pathlib import Path
 # Cell kinds by master name
 ASAP7 = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
+TIE_CELL = re.compile(r"^TIE(HI|LO)x1_ASAP7_75t_")
+HELD_PINS = ("CLK", "D", "SE", "SI")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_")
@@ -740,10 +742,22 @@ class Tracer:
         if FIRST_STAGE.search(last):
             chain.faults.append(f"ends on a synchronizer's first stage, {last}")
 
+    def held(self, index):
+        """Tell whether tie cells hold every input of a flop, as on a spare."""
+        pins = self.design.cells[index][2]
+        for pin in HELD_PINS:
+            drivers = self.design.drivers.get(pins.get(pin), [])
+            if len(drivers) != 1 or not TIE_CELL.match(self.design.kind(drivers[0][0])):
+                return False
+        return True
+
     def leftovers(self, chains):
+        """Give the scan flops on no chain, and apart from them those that tie cells hold."""
         on_chains = {flop for chain in chains for flop in chain.flops}
-        return [index for index, (_, cell, _) in enumerate(self.design.cells)
-                if SCAN_FLOP.match(cell) and index not in on_chains]
+        off = [index for index, (_, cell, _) in enumerate(self.design.cells)
+               if SCAN_FLOP.match(cell) and index not in on_chains]
+        held = [index for index in off if self.held(index)]
+        return [index for index in off if index not in held], held
 
 
 # Bench
@@ -1008,7 +1022,10 @@ def main():
         # Trace every chain and judge it
         tracer = Tracer(design, settings.scan_in, settings.scan_out, settings.scan_enable)
         chains = tracer.run()
-        leftovers = tracer.leftovers(chains)
+        leftovers, held = tracer.leftovers(chains)
+        if held:
+            sample = ", ".join(design.name(index) for index in held[:3])
+            print(f"scan_bench: {len(held)} scan flops on no chain with every input held by a tie cell, such as {sample}")
         faults = report(design, chains, leftovers)
         clocks = clock_ports(tracer)
         print(f"scan_bench: clocks {', '.join(clocks) or 'none'}")

@@ -145,3 +145,41 @@ def test_typical_corner_reads_its_own_libraries(tmp_path, design):
     assert len(libraries) == 16
     assert all("_TT_nldm_" in name for name in libraries[:-1])
     assert libraries[-1] == "fakeram_256x128.lib"
+
+
+# A spare flop, whose clock and data a tie cell holds low, and the same flop behind a buffer
+SPARE_CELLS = """\
+ wire n_tie;
+ TIELOx1_ASAP7_75t_R spare_0_TIELOx1 (.L(n_tie));
+ DFFHQNx1_ASAP7_75t_R spare_0_DFFHQNx1 (.D(n_tie), .CLK({clock}));
+"""
+
+
+def with_spare(design, clock):
+    text = Path(design["FLAT_PORT_NETLIST"]).read_text()
+    cells = SPARE_CELLS.format(clock=clock)
+    nets = PORT_NETS + [("n_tie", "*I spare_0_TIELOx1:L O", ["*I spare_0_DFFHQNx1:D I"])]
+    if clock != "n_tie":
+        cells += f" wire {clock};\n BUFx2_ASAP7_75t_R spare_0_BUFx2 (.A(n_tie), .Y({clock}));\n"
+        nets = PORT_NETS + [("n_tie", "*I spare_0_TIELOx1:L O", ["*I spare_0_DFFHQNx1:D I", "*I spare_0_BUFx2:A I"]),
+                            (clock, f"*I spare_0_BUFx2:Y O", f"*I spare_0_DFFHQNx1:CLK I")]
+    else:
+        nets[-1] = ("n_tie", "*I spare_0_TIELOx1:L O", ["*I spare_0_DFFHQNx1:D I", "*I spare_0_DFFHQNx1:CLK I"])
+    Path(design["FLAT_PORT_NETLIST"]).write_text(text.replace("endmodule", cells + "endmodule"))
+    Path(design["FLAT_PORT_SPEF"]).write_text(spef("dedup_port", nets))
+
+
+def test_spare_flop_held_by_a_tie_cell_passes(tmp_path, design):
+    with_spare(design, "n_tie")
+    status, output = run_flat(tmp_path, design)
+    assert status == 0
+    assert "flat: PASS slow/func" in output
+    assert ("a clock arrives at each of 2 register clock pins, and a tie cell holds 2 more, "
+            "u_port0/spare_0_DFFHQNx1/CLK the first") in output
+
+
+def test_flop_held_through_a_buffer_fails(tmp_path, design):
+    with_spare(design, "n_held")
+    status, output = run_flat(tmp_path, design)
+    assert status != 0
+    assert "flat: FAIL slow/func, no clock arrives at 2 of 4 register clock pins" in output

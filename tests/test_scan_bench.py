@@ -159,3 +159,32 @@ def test_missing_scan_output_fails(tmp_path):
     result = run(netlist, "--trace-only")
     assert result.returncode == 1
     assert faults(result.stdout)[0] == "scan_in_c: has no output port scan_out_c"
+
+
+# A spare scan flop, every input held low by a tie cell
+SPARE = """ TIELOx1_ASAP7_75t_R spare_0_TIELOx1 (.L(spare_0_tie_low));
+ SDFHx1_ASAP7_75t_R spare_0_SDFHx1 (.CLK(spare_0_tie_low),
+    .D({data}),
+    .QN(),
+    .SE(spare_0_tie_low),
+    .SI(spare_0_tie_low));
+
+ assign scan_out_a = a4;"""
+
+
+def with_spare(tmp_path, data):
+    return broken_copy(tmp_path, [(r" assign scan_out_a = a4;", SPARE.format(data=data))])
+
+
+def test_spare_flop_held_by_a_tie_cell_is_set_apart(tmp_path):
+    result = run(with_spare(tmp_path, "spare_0_tie_low"), "--trace-only")
+    assert result.returncode == 0
+    assert ("scan_bench: 1 scan flops on no chain with every input held by a tie cell, such as spare_0_SDFHx1"
+            in result.stdout)
+    assert chains(result.stdout)["scan_in_a to scan_out_a"] == (3, "no", "clk_a")
+
+
+def test_spare_flop_with_a_free_input_fails(tmp_path):
+    result = run(with_spare(tmp_path, "enable"), "--trace-only")
+    assert result.returncode == 1
+    assert faults(result.stdout) == ["1 scan flop on no chain, such as spare_0_SDFHx1"]
