@@ -607,6 +607,136 @@ static IR-drop limit is shared out as 1.0% in the partition and 2.0% at
 the top, with 5 mW counted for each SRAM macro. At most 25% of cells are
 SLVT.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a logic fix can be
+made in metal alone once the base layers are committed. A group holds
+one cell of each kind below and its own two tie cells. The kinds are
+the functions that this design's logic is made of, at the least drive
+and in RVT, which 99% of the partition's logic cells and 96% of the
+top's are. The flop is the scan flop that every register of the design
+uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Sites
+     - Inputs tied
+     - Use in a fix
+   * - inverter
+     - ``INVx1``
+     - 3
+     - low
+     - polarity, a short delay
+   * - buffer
+     - ``BUFx2``
+     - 5
+     - low
+     - a long net, a hold delay
+   * - NAND
+     - ``NAND2xp5``
+     - 4
+     - high
+     - an enable, a qualifier
+   * - NOR
+     - ``NOR2xp33``
+     - 4
+     - low
+     - an enable, a qualifier
+   * - AOI
+     - ``AOI21xp5``
+     - 5
+     - low
+     - a set or clear term
+   * - OAI
+     - ``OAI22xp5``
+     - 6
+     - high
+     - a two-way condition
+   * - select
+     - ``AO22x1``
+     - 9
+     - low
+     - a two-input select, as the field mask's ``AO32`` gates
+   * - XOR
+     - ``XOR2xp5``
+     - 9
+     - low
+     - CRC and tag compare
+   * - flop
+     - ``SDFHx1``
+     - 25
+     - low (``D``, ``SE``, ``SI``, ``CLK``)
+     - a new register or a pipeline stage
+   * - ties
+     - ``TIEHIx1``, ``TIELOx1``
+     - 3 each
+     - none
+     - the constants of the group
+
+All cells are of the ``_ASAP7_75t_R`` library. A group takes 76 sites
+(4.104 um of row) and 1.108 um2. Every input is tied through the group's
+own tie cell, never straight to a rail, and every output is left open.
+The flop's clock, data, scan enable and scan input are held low, so it
+never toggles. It is in no scan chain and is no sink of a clock tree.
+Each instance is named ``spare_G_CELL``, with ``G`` the group number
+and ``CELL`` the cell name without its library suffix (``spare_12_NAND2xp5``),
+and the tie nets ``spare_G_tie_high`` and ``spare_G_tie_low``.
+
+Every logic cell must have a spare of each kind within 15 um in a
+partition and within 30 um at the top, measured between cell centres as
+|dx| + |dy|. The spares of a level must take at least 1% of its logic's
+standard-cell area. A logic cell is a placed standard cell with a signal
+pin. Fill, taps and the blocks are not logic cells.
+
+Spares go only where fill stood. The flow's fill step fills the rows
+from the kit's fill list, which holds filler and decap cells, so every
+``DECAP`` cell of the layout is fill (class ``CORE SPACER``, named
+``FILLER_*``), and none is placed for its own sake. A spare never lies
+where a signal wire of another net runs on M1. The flop needs a run of
+25 sites of fill, and the partition has 955 such runs.
+
+The count follows from the placed logic. The logic cell with the least
+x + y among those that still lack a spare of some kind starts a group.
+The group's centre is the run of fill, among those long enough for the
+flop and within 13 um (partition) or 27 um (top) of that cell, that
+reaches the most such cells, and each cell of the group takes the
+nearest free place to the centre. The 2 um and 3 um kept back from the
+reach cover the spread of a group about its centre. Groups are added
+until every cell is covered, or no free place of some kind is in reach
+of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - Logic area
+     - Groups
+     - Spares and ties
+     - Spare area
+   * - partition
+     - 19,573
+     - 2,886.9 um2
+     - 35
+     - 385
+     - 38.8 um2 (1.34%)
+   * - top
+     - 32,638
+     - 4,710.4 um2
+     - 55
+     - 605
+     - 60.9 um2 (1.29%)
+
+Coverage alone sets both counts above the 1% share. In the partition's
+south-east corner, where the input and hold buffers of the south pins
+stand, 16 logic cells have no run of 25 sites of fill within 15 um, so
+the flop's reach is not met there. The other eight kinds reach every
+logic cell of both levels.
+
 Test
 ----
 
