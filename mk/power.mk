@@ -74,7 +74,7 @@ $(POWER)/port%/power.txt: $(POWER)/bench/workload.vcd $(POWER_PORT_DEF) $(POWER_
 	  POWER_LIBS="$(POWER_LIBS)" POWER_LEFS="$(POWER_CELL_LEFS)" POWER_SDC=$(PORT_SDC) \
 	  POWER_SCOPE=dedup_port POWER_LOAD_SAIF=$(@D)/load.saif POWER_IDLE_SAIF=$(@D)/idle.saif \
 	  POWER_LIMIT=$(POWER_LIMIT) POWER_UNANNOTATED_LIMIT=$(POWER_UNANNOTATED_LIMIT) POWER_REPORT=$@) || { rm -f $@; false; }
-	@grep -h "^idle-power: .*\(standard cells\|unannotated\|idle/load\)" $(@D)/power.log
+	@grep -h "^idle-power: .*\(standard cells\|unannotated\|idle/load\|spare cells\)" $(@D)/power.log
 
 # Measure the placed top with the partitions as timing views, and add the partitions' own results
 POWER_PART_REPORTS = $(foreach port,$(POWER_PORTS),$(POWER)/port$(port)/power.txt)
@@ -94,6 +94,6 @@ $(POWER)/top/power.txt: $(POWER)/bench/workload.vcd $(POWER_TOP_DEF) $(POWER_POR
 	  POWER_SCOPE=dedup_top POWER_LOAD_SAIF=$(@D)/load.saif POWER_IDLE_SAIF=$(@D)/idle.saif \
 	  POWER_PARTS="$(POWER_PART_REPORTS)" POWER_LIMIT=$(POWER_LIMIT) \
 	  POWER_UNANNOTATED_LIMIT=$(POWER_UNANNOTATED_LIMIT) POWER_REPORT=$@) || { rm -f $@; false; }
-	@grep -h "^idle-power: .*\(standard cells\|unannotated\|idle/load\|partitions\)" $(@D)/power.log
+	@grep -h "^idle-power: .*\(standard cells\|unannotated\|idle/load\|partitions\|spare cells\)" $(@D)/power.log
 
 idle-power: $(POWER)/top/power.txt

@@ -115,7 +115,8 @@ set clocked 0
 foreach clock [all_clocks] {
   incr clocked [llength [all_registers -clock $clock -clock_pins]]
 }
-set registers [llength [all_registers -clock_pins]]
+# The pins that a tie cell holds, as a spare flop's, were counted apart when the design was loaded.
+set registers [expr {[llength [all_registers -clock_pins]] - [llength $tied]}]
 if {$clocked != $registers} {
   give_up "[expr {$registers - $clocked}] of $registers register clock pins have no clock, or more than one"
 }
