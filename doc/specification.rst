@@ -721,9 +721,9 @@ of it.
    * - partition
      - 19,573
      - 2,886.9 um2
-     - 35
-     - 385
-     - 38.8 um2 (1.34%)
+     - 36
+     - 396
+     - 39.9 um2 (1.38%)
    * - top
      - 32,638
      - 4,710.4 um2

@@ -220,8 +220,12 @@ puts "spares: [tcl::mathop::+ {*}[lmap y [dict keys $runs] { llength [dict get $
 # the target wins, and of those the one that takes out the fewest fill cells.
 set taken [dict create]
 set crossing_weight [expr {0.5 * $dbu}]
+set clock_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] 1 }
+}
 proc find_place {x y width reach} {
-  global runs row_ys row_height taken crossing_weight
+  global runs row_ys row_height taken crossing_weight clock_nets
   set candidates {}
   foreach row_y $row_ys {
     set dy [expr {abs($row_y + $row_height / 2 - $y)}]
@@ -254,18 +258,32 @@ proc find_place {x y width reach} {
   }
 
   # Weigh the nearest places by the nets whose metal they lie under
-  # A spare under another net's M2 takes that net's tracks over its pins, and the router may move it.
+  # A spare under another net's M2 takes that net's tracks over its pins, and the router may move it. Places
+  # under a clock net are passed over while 16 others are left, so that the clock wiring stays as it is.
   set best ""
   set best_cost ""
-  foreach candidate [lrange [lsort -real -index 0 [lsort -integer -index 1 $candidates]] 0 15] {
+  set fallback ""
+  set fallback_cost ""
+  set weighed 0
+  foreach candidate [lsort -real -index 0 [lsort -integer -index 1 $candidates]] {
     lassign $candidate distance fills left row_y covered
-    set cost [expr {$distance + $crossing_weight * [llength [crossing_nets $left [expr {$left + $width}] $row_y]]}]
+    set nets [crossing_nets $left [expr {$left + $width}] $row_y]
+    set cost [expr {$distance + $crossing_weight * [llength $nets]}]
+    if {[llength [lmap net $nets { if {[dict exists $clock_nets $net]} { set net } else continue }]]} {
+      if {$fallback_cost eq "" || $cost < $fallback_cost} {
+        set fallback [list $left $row_y $covered]
+        set fallback_cost $cost
+      }
+      continue
+    }
     if {$best_cost eq "" || $cost < $best_cost} {
       set best [list $left $row_y $covered]
       set best_cost $cost
     }
+    if {[incr weighed] == 16} break
   }
-  return $best
+  if {$best eq ""} { return [list $fallback [expr {$fallback ne ""}]] }
+  return [list $best 0]
 }
 
 # Cover the logic with groups
@@ -299,10 +317,17 @@ proc place_group {centre_x centre_y group} {
   set placed {}
   foreach master $members {
     set width [[[ord::get_db] findMaster $master] getWidth]
+    # Reach further for a place clear of clock nets, up to four times the spread, before taking one under a clock
     set place ""
+    set fallback ""
     for {set reach $spread} {$place eq "" && $reach <= 8 * $radius} {set reach [expr {$reach * 2}]} {
-      set place [find_place $centre_x $centre_y $width $reach]
+      lassign [find_place $centre_x $centre_y $width $reach] place under_clock
+      if {$under_clock && $reach < 4 * $spread} {
+        if {$fallback eq ""} { set fallback $place }
+        set place ""
+      }
     }
+    if {$place eq ""} { set place $fallback }
     if {$place eq ""} { error "spares: no free place for $master of group $group" }
     lassign $place left row_y covered
     foreach name $covered { dict set taken $name $group }
@@ -369,7 +394,7 @@ while {[llength $uncovered]} {
     set reachable {}
     foreach kind $missing {
       set width [[[ord::get_db] findMaster $kind] getWidth]
-      if {[find_place $first_x $first_y $width $radius] ne ""} {
+      if {[lindex [find_place $first_x $first_y $width $radius] 0] ne ""} {
         lappend reachable $kind
       } else {
         dict lappend out_of_reach $kind $first_name
@@ -502,6 +527,7 @@ proc short_name {master} {
 
 set tied_high $::env(SPARE_TIED_HIGH)
 set spare_list [open $::env(SPARE_REPORT_DIR)/spares.tsv w]
+puts $spare_list "# Spare cells of [$block getName], written by flow/eco_spares.tcl (make eco-spare); lower-left corners in um"
 puts $spare_list "group\tinstance\tmaster\tx_um\ty_um\torient"
 set tie_nets {}
 set group 0

@@ -1,6 +1,6 @@
 # Release 1.3
 
-.PHONY: eco-spare-port eco-spare spare-coverage-port spare-coverage-top spare-coverage-1.2-port \
+.PHONY: eco-spare-port eco-spare image-spare spare-lists spare-lists-check spare-coverage-port spare-coverage-top spare-coverage-1.2-port \
   spare-coverage-1.2-top spare-checks signoff-port-spare signoff-top-spare signoff
 
 SPARE := build/spare
@@ -143,12 +143,42 @@ SPARE_CHECK_TARGETS := handoff-readback clock-report-routed-top flat-timing flat
 spare-check-%: eco-spare
 	@$(SPARE_CHECK_MAKE) $*
 
+# Copy the lists of spares that the ECO stages write beside the integration notes, and check the copies
+SPARE_LISTS := doc/dedup_port_spares.tsv doc/dedup_top_spares.tsv
+
+spare-lists: eco-spare
+	@cp $(SPARE)/work-port/spares.tsv doc/dedup_port_spares.tsv
+	@cp $(SPARE)/work-top/spares.tsv doc/dedup_top_spares.tsv
+	@echo "spare-lists: $(SPARE_LISTS) written"
+
+spare-lists-check: eco-spare
+	@cmp $(SPARE)/work-port/spares.tsv doc/dedup_port_spares.tsv && cmp $(SPARE)/work-top/spares.tsv doc/dedup_top_spares.tsv \
+	  && echo "spare-lists-check: $(SPARE_LISTS) equal the ECO's lists"
+
+# Both sets run even where the first fails.
 spare-checks: eco-spare
-	@$(call run_checks,spare-checks,$(SPARE_CHECK_MAKE),$(SPARE_CHECK_TARGETS),$(SPARE)/own-checks)
-	@$(call run_checks,spare-checks,$(MAKE) --no-print-directory,spare-coverage-port spare-coverage-top \
-	  spare-coverage-1.2-port spare-coverage-1.2-top,$(SPARE)/own-checks)
+	@status=0; \
+	  ( $(call run_checks,spare-checks,$(SPARE_CHECK_MAKE),$(SPARE_CHECK_TARGETS),$(SPARE)/own-checks) ) || status=1; \
+	  ( $(call run_checks,spare-checks,$(MAKE) --no-print-directory,spare-coverage-port spare-coverage-top \
+	    spare-coverage-1.2-port spare-coverage-1.2-top spare-lists-check,$(SPARE)/own-checks) ) || status=1; \
+	  exit $$status
 
 # Build the chain from release 1.0 up, and sign off release 1.3 with every own check
 signoff: eco-spare
 	@$(call run_checks,signoff,$(MAKE) --no-print-directory,signoff-port-spare signoff-top-spare spare-checks,$(SPARE)/signoff-steps)
 	@echo "signoff: release 1.3 signed off, and every own check passed"
+
+# Pictures of the spare groups on both routed levels
+SPARE_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+spare_picture = QT_QPA_PLATFORM=offscreen PYTHONPATH=scripts python3 scripts/spare_picture.py --def $(1) \
+  --lef $(SPARE_IMAGE_LEFS) $(3) --rerouted $(2) --prefix $(SPARE_PREFIX) --out $(4) > $(4:.png=.log) 2>&1 \
+  || { tail -n 20 $(4:.png=.log); false; }
+
+image-spare: eco-spare
+	@echo "image-spare: doc/img/dedup_port_spares.png and doc/img/dedup_top_spares.png"
+	@$(call spare_picture,$(SPARE_PORT_ROUTED)/dedup_port.def,$(SPARE)/work-port/rerouted.txt,,doc/img/dedup_port_spares.png)
+	@$(call spare_picture,$(SPARE_TOP)/routed/dedup_top.def,$(SPARE)/work-top/rerouted.txt,\
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(SPARE_PORT_ROUTED)/dedup_port.lef,doc/img/dedup_top_spares.png)
+	@grep -h "^spare_picture: " doc/img/dedup_port_spares.log doc/img/dedup_top_spares.log | sed 's/^/image-spare: /'
+	@rm -f doc/img/dedup_port_spares.log doc/img/dedup_top_spares.log

@@ -17,12 +17,13 @@ layers = ["M7", "M8", "M9", "V0", "V6", "V7", "V8", "V9"]
 reason = "release 1.3 adds spare groups in the place of fill cells on release 1.1's routed partition, and keeps every other cell where it was; each group's flop has its clock tied low, and is no sink of a clock tree"
 except = ["spare_*_SDFHx1"]
 
-# Targets of the ECO: 35 groups of nine spares and two tie cells, no other cell changed, and the 70 tie nets
-# with the 34 nets that the stage moved of the 364 that run over a spare on M1 or M2, and an allowance of 6
+# Targets of the ECO: 36 groups of nine spares and two tie cells, no other cell changed, and the 72 tie nets
+# with the 31 nets that the stage moved (29 of the 382 that run over a spare on M1 or M2, and 2 more), and an
+# allowance of 6
 [[goal]]
 figure = "cells_added"
-min = 385
-max = 385
+min = 396
+max = 396
 
 [[goal]]
 figure = "cells_removed"
@@ -38,4 +39,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 110
+max = 109
