@@ -744,21 +744,26 @@ dict for {name wire} $end_wires {
   if {$name in $tie_nets} {
     puts $channel "tie $name"
     foreach layer [net_layers [$block findNet $name]] { dict set tie_layers $layer 1 }
-  } elseif {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $wire} {
-    lappend neighbours $name
-    if {[dict exists $displaced $name]} {
-      incr moved_displaced
-      puts $channel "displaced $name"
-    } else {
-      puts $channel "neighbour $name"
-    }
-    set before [expr {[dict exists $start_shapes $name] ? [dict get $start_shapes $name] : {}}]
-    set after [layer_shapes [$block findNet $name]]
-    foreach layer [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
-      set old [expr {[dict exists $before $layer] ? [dict get $before $layer] : {}}]
-      set new [expr {[dict exists $after $layer] ? [dict get $after $layer] : {}}]
-      if {$old ne $new} { dict set neighbour_layers $layer 1 }
-    }
+    continue
+  }
+
+  # Compare every shape by layer, since a via stack can move with the wire's length and box unchanged
+  set before [expr {[dict exists $start_shapes $name] ? [dict get $start_shapes $name] : {}}]
+  set after [layer_shapes [$block findNet $name]]
+  set changed {}
+  foreach layer [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $layer] ? [dict get $before $layer] : {}}]
+    set new [expr {[dict exists $after $layer] ? [dict get $after $layer] : {}}]
+    if {$old ne $new} { lappend changed $layer }
+  }
+  if {[llength $changed] == 0} continue
+  lappend neighbours $name
+  foreach layer $changed { dict set neighbour_layers $layer 1 }
+  if {[dict exists $displaced $name]} {
+    incr moved_displaced
+    puts $channel "displaced $name"
+  } else {
+    puts $channel "neighbour $name"
   }
 }
 close $channel

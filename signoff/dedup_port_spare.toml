@@ -18,8 +18,8 @@ reason = "release 1.3 adds spare groups in the place of fill cells on release 1.
 except = ["spare_*_SDFHx1"]
 
 # Targets of the ECO: 36 groups of nine spares and two tie cells, no other cell changed, and the 72 tie nets
-# with the 31 nets that the stage moved (29 of the 382 that run over a spare on M1 or M2, and 2 more), and an
-# allowance of 6
+# with the 36 nets that the stage moved (34 of the 382 that run over a spare on M1 or M2, and 2 more), and an
+# allowance of 1
 [[goal]]
 figure = "cells_added"
 min = 396
