@@ -37,6 +37,25 @@ dedup_port_eco,setup_slack_ns,0.113139
 dedup_port_eco,synth_cells,15795
 dedup_port_eco,timed_endpoints,10130
 dedup_port_eco,wire_length_um,134379
+dedup_port_spare,bench_cycles,8431
+dedup_port_spare,bench_idle_end_ns,7066.8
+dedup_port_spare,bench_idle_start_ns,5777.3
+dedup_port_spare,bench_load_end_ns,5170.1
+dedup_port_spare,bench_load_start_ns,970.1
+dedup_port_spare,bench_lookup_mpps,595.24
+dedup_port_spare,cell_area_um2,2926.83
+dedup_port_spare,core_area_um2,4466.61
+dedup_port_spare,die_area_um2,4771.51
+dedup_port_spare,excepted_endpoints,504
+dedup_port_spare,exceptions,23
+dedup_port_spare,hold_slack_ns,0.018886
+dedup_port_spare,max_delays_ns,20.698
+dedup_port_spare,period_ns,0.84
+dedup_port_spare,power_mw,1.53956
+dedup_port_spare,setup_slack_ns,0.113138
+dedup_port_spare,synth_cells,15795
+dedup_port_spare,timed_endpoints,10130
+dedup_port_spare,wire_length_um,134926
 dedup_top,bench_cycles,8431
 dedup_top,bench_idle_end_ns,7066.8
 dedup_top,bench_idle_start_ns,5777.3
@@ -75,6 +94,25 @@ dedup_top_eco,setup_slack_ns,0.046983
 dedup_top_eco,synth_cells,22976
 dedup_top_eco,timed_endpoints,31779
 dedup_top_eco,wire_length_um,411165
+dedup_top_spare,bench_cycles,8431
+dedup_top_spare,bench_idle_end_ns,7066.8
+dedup_top_spare,bench_idle_start_ns,5777.3
+dedup_top_spare,bench_load_end_ns,5170.1
+dedup_top_spare,bench_load_start_ns,970.1
+dedup_top_spare,bench_lookup_mpps,595.24
+dedup_top_spare,cell_area_um2,4771.36
+dedup_top_spare,core_area_um2,109552
+dedup_top_spare,die_area_um2,112412
+dedup_top_spare,excepted_endpoints,2412
+dedup_top_spare,exceptions,25
+dedup_top_spare,hold_slack_ns,0.013272
+dedup_top_spare,max_delays_ns,15.979
+dedup_top_spare,period_ns,0.84
+dedup_top_spare,power_mw,181.167
+dedup_top_spare,setup_slack_ns,0.045721
+dedup_top_spare,synth_cells,22976
+dedup_top_spare,timed_endpoints,31779
+dedup_top_spare,wire_length_um,411601
 dedup_top_trunk,bench_cycles,8431
 dedup_top_trunk,bench_idle_end_ns,7066.8
 dedup_top_trunk,bench_idle_start_ns,5777.3
