@@ -4,23 +4,109 @@ Integration notes
 ``dedup_top`` is one duplicate-removal engine for a group of eight ports.
 The chip places four copies of it, each with its own clocks, resets,
 verdict port and AHB-Lite slave. Both levels are routed to GDS and
-signed off. Release 1.2 is commit ``d7be253``, whose sign-off with the
-release bars ended SIGNOFF PASS for the top (``dedup_top_trunk``, 31
-checks) on release 1.1's partition (``dedup_port_eco``, 29 checks). It
-routes the ``clk_core`` trunk again with its rule, as a metal-only ECO on
-release 1.1's routed top, and changes nothing at the pins. Release 1.1 is commit
-``45f61c9``, whose sign-off with the release bars ended SIGNOFF PASS for
-the partition (``dedup_port_eco``, 29 checks) and for the top
-(``dedup_top_eco``, 31 checks). Release 1.2 has release 1.1's partition.
+signed off. Release 1.3, whose sign-off runs with ``--record`` ended
+SIGNOFF PASS for the partition (``dedup_port_spare``, 28 checks) and for
+the top (``dedup_top_spare``, 30 checks), adds
+spare cells to both levels as an ECO on release 1.2's routed layouts,
+and changes nothing at the pins. Release 1.2 (commit ``d7be253``) routed
+the ``clk_core`` trunk again with its rule, and release 1.1 (commit
+``45f61c9``) changed the field mask inside the partition.
 These notes give you what you need to place and time the copies from the
 views alone.
 
 The figures come from the top layout of ``7905804`` on the partition of
 ``52d4be7``, timed with the hand-off constraints of ``68042ae``, which is
 release 1.0, except where a section says otherwise. The top's layout and
-constraints are the same in release 1.1, and release 1.2 moves the
-timing views of the top by at most 0.02 ps. Each figure names the make
-target that gives it.
+constraints are the same in release 1.1, release 1.2 moves the timing
+views of the top by at most 0.02 ps, and release 1.3 moves the hand-off
+constraints by at most 0.9 ps. Each figure names the make target that
+gives it.
+
+Release 1.3
+-----------
+
+Release 1.3 adds groups of spare cells in the place of fill at both
+levels (section Spare cells, and run record Release 1.3: spare cells).
+Every other cell stays where it was, and nothing changed at the pins.
+Against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - partition and top GDS, routed DEF, SPEF and netlist
+     - 396 spare and tie cells in the partition and 605 in the top, the
+       tie nets, fill taken out under the spares, and the few nets that
+       the tie nets moved (36 in the partition, 6 in the top)
+   * - partition and top abstracts
+     - byte-identical to release 1.2's
+   * - partition timing views
+     - written again from the changed layout; the area grows by the
+       spares' 39.89 um2 to 2,926.83 um2
+   * - top timing views
+     - written again, with the new partition views inside
+   * - hand-off constraints
+     - the six files move by at most 0.9 ps, in the budgets of the
+       verdict port and the core scan bits at FF, which follow the top's
+       leaf window as the hand-off step times it with the partition's new
+       views (flat timing moved by at most 0.1 ps); the read-back passes
+       on all six
+   * - partition constraints of both modes
+     - byte-identical to release 1.2's
+
+The spares add 0.30 uW of leakage at TT to the engine, and idle power
+stays at 13.8% of full load. ``make eco-spare`` writes release 1.3's set
+to ``build/spare/flow-top/views/`` and ``build/spare/flow/dedup_port/routed/``
+under the same names as the release 1.0 files in the table below.
+
+Spare cells
+-----------
+
+Each level carries groups of spare cells for a fix in metal alone.
+A group holds one inverter (``INVx1``), buffer (``BUFx2``), NAND
+(``NAND2xp5``), NOR (``NOR2xp33``), AOI (``AOI21xp5``), OAI
+(``OAI22xp5``), select (``AO22x1``), XOR (``XOR2xp5``) and scan flop
+(``SDFHx1``), all RVT, and a ``TIEHIx1`` and a ``TIELOx1`` (Dhaulagiri-DEDUP
+specification, section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Where
+   * - partition
+     - 36
+     - 396, 39.89 um2
+     - over the whole core, closer together in the south-east corner
+   * - top
+     - 55
+     - 605, 60.94 um2
+     - the middle channel, every slice channel, the hub, the register
+       block at the east end, and the pin rows at the north and south
+       edges
+
+Every instance is named ``spare_G_CELL`` (``spare_7_XOR2xp5``), and the
+tie nets ``spare_G_tie_high`` and ``spare_G_tie_low``. The lists
+``doc/dedup_port_spares.tsv`` and ``doc/dedup_top_spares.tsv`` give each
+instance's group, cell, place and orientation, and the pictures
+``doc/img/dedup_port_spares.png`` and ``doc/img/dedup_top_spares.png``
+(``make image-spare``) show them in red, with the tie nets in blue.
+Every logic cell of the top has a spare of each kind within 30 um. In
+the partition every kind lies within 15 um of every logic cell except
+the flop, which lies up to 15.96 um from 16 cells of the south-east
+corner.
+
+To use a spare, take the inputs that the fix needs off the group's tie
+net, route the new nets to them and from the spare's output, and leave
+the other inputs tied. The flop's clock, data, scan enable and scan
+input are tied low, so a new register takes its clock from the nearest
+leaf net of its domain and ties its scan enable low, or stitches it
+into a chain. Such a change touches the wiring of M1 to M6 and V1 to V5
+in a partition and of M1 to M7 and V1 to V6 in the top. The cells, fill
+and taps, and so the base layers, stay as they are.
 
 Release 1.2
 -----------
@@ -787,3 +873,5 @@ release. These concern you:
 * The trunk is drawn at M6's own width with double spacing, not at the
   double width that the plan gives, which M6 does not take, and the least
   wider width breaks the insertion limit (see Clock trunk and gates).
+* In each partition's south-east corner, 16 logic cells have no spare
+  flop within 15 um, the nearest lying 15.96 um away (see Spare cells).

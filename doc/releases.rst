@@ -5,6 +5,61 @@ A release of Dhaulagiri-DEDUP is a commit whose release run, the full
 sign-off with the release bars from a clean checkout, ended SIGNOFF PASS
 at both levels.
 
+Release 1.3
+-----------
+
+Release 1.3 adds groups of spare cells to both
+levels, so that a later logic fix can be made in metal alone, where
+release 1.1's change needed every layer. A group holds an inverter, a
+buffer, a NAND, a NOR, an AOI, an OAI, a select (``AO22``), an XOR and a
+scan flop, all RVT at the least drive, and its own tie cells
+(Dhaulagiri-DEDUP specification, section Spare cells). The partition
+carries 36 groups (396 cells, 1.38% of its logic area) and the top 55
+(605 cells, 1.29%). The run record Release 1.3: spare cells has the
+plan's derivation, the coverage and a before-and-after table.
+
+The change is an ECO on release 1.1's routed partition and release 1.2's
+routed top. ``make eco-spare`` covers each level's logic with groups,
+places them in the place of fill only, ties every input through the
+group's tie cells, routes the tie nets with every other wire held, and
+fills the rows again. No existing cell was removed, resized or moved,
+taps and logic included, and the router left no violation, antenna
+fault or wiring fault. The decap cells that the stage took out were fill
+of the kit's fill list, which the stage puts back where a run is left
+over.
+
+For an integrator nothing changed at the pins, and both abstracts are
+byte-identical to release 1.2's. The GDS, DEF, SPEF, netlists and timing
+views of both levels changed, and the hand-off constraints moved by at
+most 0.9 ps. The spares add 0.30 uW of leakage at TT. The
+integration notes, sections Release 1.3 and Spare cells, list the spares
+and say how a fix connects one.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Full sign-off runs with ``--record`` on the layouts of ``366e4ee``
+ended SIGNOFF PASS for ``dedup_port_spare`` on 28 checks and for
+``dedup_top_spare`` on 30, and wrote their rows of ``runs/signoff.csv``
+(commit ``097382e``). Every limit that release 1.2 met is met, as the
+README's table shows, where each row names its run. The top's setup
+slack at SS fell by 1.3 ps to 45.7 ps; no other sign-off slack moved by
+more than 0.1 ps (run record Release 1.3: spare cells, section Before
+and after).
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* In the partition's south-east corner, 16 logic cells (the input and
+  hold buffers of the south pins) have no spare flop within 15 um. The
+  nearest lies 15.96 um away, because no run of 25 sites of fill lies
+  nearer, so the coverage check of the partition fails. Every other kind
+  reaches every logic cell of both levels.
+* The partition's tie nets use M1 to M6, every layer that it routes on,
+  so its frozen check holds only the layers above M6 as drawn.
+* No spare has been used in a fix yet.
+* Release 1.2's open items hold (section Release 1.2).
+
 Release 1.2
 -----------
 
