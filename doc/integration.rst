@@ -4,9 +4,9 @@ Integration notes
 ``dedup_top`` is one duplicate-removal engine for a group of eight ports.
 The chip places four copies of it, each with its own clocks, resets,
 verdict port and AHB-Lite slave. Both levels are routed to GDS and
-signed off. Release 1.3, whose sign-off runs with ``--record`` ended
-SIGNOFF PASS for the partition (``dedup_port_spare``, 28 checks) and for
-the top (``dedup_top_spare``, 30 checks), adds
+signed off. Release 1.3 is commit ``4195176``, whose sign-off with the
+release bars ended SIGNOFF PASS for the partition (``dedup_port_spare``,
+29 checks) and for the top (``dedup_top_spare``, 31 checks). It adds
 spare cells to both levels as an ECO on release 1.2's routed layouts,
 and changes nothing at the pins. Release 1.2 (commit ``d7be253``) routed
 the ``clk_core`` trunk again with its rule, and release 1.1 (commit

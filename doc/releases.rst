@@ -8,7 +8,7 @@ at both levels.
 Release 1.3
 -----------
 
-Release 1.3 adds groups of spare cells to both
+Release 1.3 is commit ``4195176``. It adds groups of spare cells to both
 levels, so that a later logic fix can be made in metal alone, where
 release 1.1's change needed every layer. A group holds an inverter, a
 buffer, a NAND, a NOR, an AOI, an OAI, a select (``AO22``), an XOR and a
@@ -37,6 +37,18 @@ and say how a fix connects one.
 
 Sign-off of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean checkout of
+``4195176`` with ``THREADS=14``. It rebuilt release 1.0's layouts, both
+earlier ECOs and the spare ECO at both levels, ran the sign-off command
+with its release bars on ``dedup_port_spare`` and ``dedup_top_spare``,
+and ran the own checks of ``make spare-checks``. It took 95 minutes:
+``dedup_port_spare`` ended SIGNOFF PASS on 29 checks and
+``dedup_top_spare`` on 31, each with its figures compared with its rows
+in ``runs/signoff.csv``, and every own check passed but the partition's
+spare coverage, so that the make target ended with an error. The routed
+DEFs are byte-identical to those of the recorded runs (partition
+d7b227787202, top b0fa0da8c4b4, first 12 digits of SHA-256).
 
 Full sign-off runs with ``--record`` on the layouts of ``366e4ee``
 ended SIGNOFF PASS for ``dedup_port_spare`` on 28 checks and for

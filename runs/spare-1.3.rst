@@ -366,6 +366,25 @@ from the input ``m_verdict_ready`` to ``u_output/count[0]``, whose
 launch reference (573.8 ps at SS) lies 0.8 ps later than in release
 1.2. The sign-off slacks of both levels are given in the table above.
 
+Release run
+-----------
+
+Release 1.3 is commit ``4195176``. Its release run is ``make signoff``
+from a clean clone of that commit, with an empty build folder, the
+release bars and 14 threads::
+
+   git clone <repository> main && cd main
+   make THREADS=14 SIGNOFF_FLAGS=--release signoff
+
+It rebuilt release 1.0's partition and top, release 1.1's ECO, release
+1.2's trunk ECO and both spare ECOs with their views, ran the sign-off
+command with ``--release`` on ``dedup_port_spare`` (SIGNOFF PASS, 29
+checks, 10 minutes) and ``dedup_top_spare`` (SIGNOFF PASS, 31 checks,
+55 minutes, most of it in the timing audit at SS), and ran ``make
+spare-checks``. Every own check passed but ``spare-coverage-port``
+(section Coverage), so the target ended with an error after 95 minutes.
+The routed DEFs are byte-identical to those of the recorded runs.
+
 Not checked
 -----------
 
