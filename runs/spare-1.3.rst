@@ -282,9 +282,11 @@ are in section Own checks.
 
 The top's worst setup path is release 1.2's, from the input
 ``m_verdict_ready`` to ``u_output/count[0]``, whose launch reference the
-constraints take at the mean leaf arrival of ``clk_core``. Its slack fell
-by 1.3 ps at SS in sign-off and by 0.8 ps in flat timing; the cause was
-not traced. Mode shift has at least 3.8 ns of setup slack at both levels
+constraints take at the register nearest the mean arrival of
+``clk_core``. Its slack fell by 1.3 ps at SS in sign-off and by 0.8 ps
+in flat timing. In flat timing the whole change is that reference, which
+arrives 0.8 ps later (section Own checks); sign-off's 1.3 ps was not
+traced further. Mode shift has at least 3.8 ns of setup slack at both levels
 and the same hold slacks as mode func.
 
 Equivalence and the spare flops
@@ -362,9 +364,14 @@ trunk-checks`` at ``d8dac14``.
      - partition fails (flop at 15.957 um), top passes
 
 Flat setup at SS fell by 0.8 ps, on the same path as in release 1.2,
-from the input ``m_verdict_ready`` to ``u_output/count[0]``, whose
-launch reference (573.8 ps at SS) lies 0.8 ps later than in release
-1.2. The sign-off slacks of both levels are given in the table above.
+from the input ``m_verdict_ready`` to ``u_output/count[0]``. Its data
+path and its capture clock are the same to 0.1 ps in both releases
+(``make trunk-check-flat-timing`` at ``459cbb9`` against ``make
+spare-checks``). The input's budget is set against the register whose
+clock arrives nearest the mean ``clk_core`` arrival, which the
+constraints choose on each layout, and that reference arrives at
+573.8 ps in release 1.3 against 573.0 ps in release 1.2. The sign-off
+slacks of both levels are given in the table above.
 
 Release run
 -----------
