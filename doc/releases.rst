@@ -50,6 +50,22 @@ spare coverage, so that the make target ended with an error. The routed
 DEFs are byte-identical to those of the recorded runs (partition
 d7b227787202, top b0fa0da8c4b4, first 12 digits of SHA-256).
 
+Releases 1.0 to 1.2 keep their targets. In a clean clone of ``366e4ee``,
+which has release 1.3's Makefile, ``make eco-trunk`` rebuilt releases 1.0
+to 1.2 from an empty build folder, with routed DEFs byte-identical to
+theirs (partitions 827339038ee8 and 3e4b60d27191, the top of releases
+1.0 and 1.1 31b8c20e9b22, release 1.2's top 7a7fba22cf62; the release
+run above rebuilt the same). ``make signoff-1.0 SIGNOFF_FLAGS=--release``
+then passed in 87 minutes, with ``dedup_port`` SIGNOFF PASS on 28
+checks and ``dedup_top`` on 30. ``make signoff-1.2
+SIGNOFF_FLAGS=--release`` in the same clone stopped at its first
+sign-off run, whose output folder held a report copied there from a
+power-only run of the sign-off command (SIGNOFF ERROR, before any
+check). It was stopped and not run again: its three full sign-off runs
+take about 2.5 hours at this size, since the timing audit of each top
+takes about 55 minutes on one core. Releases 1.1 and 1.2 have therefore
+not been signed off again after the Makefile's change.
+
 Full sign-off runs with ``--record`` on the layouts of ``366e4ee``
 ended SIGNOFF PASS for ``dedup_port_spare`` on 28 checks and for
 ``dedup_top_spare`` on 30, and wrote their rows of ``runs/signoff.csv``
@@ -70,6 +86,8 @@ Open in release 1.3
 * The partition's tie nets use M1 to M6, every layer that it routes on,
   so its frozen check holds only the layers above M6 as drawn.
 * No spare has been used in a fix yet.
+* ``make signoff-1.2`` (releases 1.1 and 1.2) has not been run to its
+  end since the Makefile's change (section Sign-off of release 1.3).
 * Release 1.2's open items hold (section Release 1.2).
 
 Release 1.2
