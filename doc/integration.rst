@@ -50,8 +50,9 @@ Against release 1.2:
      - the six files move by at most 0.9 ps, in the budgets of the
        verdict port and the core scan bits at FF, which follow the top's
        leaf window as the hand-off step times it with the partition's new
-       views (flat timing moved by at most 0.1 ps); the read-back passes
-       on all six
+       views: the register nearest the mean ``clk_core`` arrival, against
+       which the budgets are set, is another one at FF; the read-back
+       passes on all six
    * - partition constraints of both modes
      - byte-identical to release 1.2's
 
