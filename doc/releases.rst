@@ -61,19 +61,25 @@ checks and ``dedup_top`` on 30. ``make signoff-1.2
 SIGNOFF_FLAGS=--release`` in the same clone stopped at its first
 sign-off run, whose output folder held a report copied there from a
 power-only run of the sign-off command (SIGNOFF ERROR, before any
-check). It was stopped and not run again: its three full sign-off runs
-take about 2.5 hours at this size, since the timing audit of each top
-takes about 55 minutes on one core. Releases 1.1 and 1.2 have therefore
-not been signed off again after the Makefile's change.
+check). It was then run again in a fresh clean clone of ``76a4e26``
+(release 1.3's Makefile, no change to it since) with ``THREADS=14`` and
+passed in 202 minutes: it rebuilt releases 1.0 to 1.2 from an empty
+build folder with the same routed DEFs as above, ended SIGNOFF PASS with
+the release bars for ``dedup_port_eco`` on 29 checks, ``dedup_top_eco``
+on 31 and ``dedup_top_trunk`` on 31, each with its figures compared with
+its rows in ``runs/signoff.csv``, and passed every own check of ``make
+eco-checks`` and ``make trunk-checks``.
 
 Full sign-off runs with ``--record`` on the layouts of ``366e4ee``
 ended SIGNOFF PASS for ``dedup_port_spare`` on 28 checks and for
 ``dedup_top_spare`` on 30, and wrote their rows of ``runs/signoff.csv``
 (commit ``097382e``). Every limit that release 1.2 met is met, as the
 README's table shows, where each row names its run. The top's setup
-slack at SS fell by 1.3 ps to 45.7 ps; no other sign-off slack moved by
-more than 0.1 ps (run record Release 1.3: spare cells, section Before
-and after).
+slack at SS fell by 1.3 ps to 45.7 ps, all of it in the input's launch
+reference, the register nearest the mean ``clk_core`` arrival, which is
+another register on release 1.3's layout and arrives 1.2 ps later; no
+other sign-off slack moved by more than 0.1 ps (run record Release 1.3:
+spare cells, section Before and after).
 
 Open in release 1.3
 ~~~~~~~~~~~~~~~~~~~
@@ -86,8 +92,6 @@ Open in release 1.3
 * The partition's tie nets use M1 to M6, every layer that it routes on,
   so its frozen check holds only the layers above M6 as drawn.
 * No spare has been used in a fix yet.
-* ``make signoff-1.2`` (releases 1.1 and 1.2) has not been run to its
-  end since the Makefile's change (section Sign-off of release 1.3).
 * Release 1.2's open items hold (section Release 1.2).
 
 Release 1.2
