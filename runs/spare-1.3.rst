@@ -291,10 +291,10 @@ takes ``u_regs/u_bridge_core/held_read_data[0]``, whose clock arrives at
 574.0 ps, and release 1.3's takes ``g_slice[5].u_slice/row_q[44]`` at
 575.2 ps. Every data-path and capture-clock line of the two reports is
 the same to 0.1 ps; the reports round to 0.1 ps, so the reference's
-1.2 ps and the slack's 1.3 ps agree. The excerpt below is from ``setup.rpt`` of mode func
-at SS, in the sign-off run of ``dedup_top_trunk`` in ``make signoff-1.2``
-(clean clone of ``76a4e26``) and the recorded run of ``dedup_top_spare``
-(``097382e``)::
+1.2 ps and the slack's 1.3 ps agree. The excerpt below is from
+``setup.rpt`` of mode func at SS, in the sign-off run of
+``dedup_top_trunk`` in ``make signoff-1.2`` (clean clone of ``76a4e26``)
+and the recorded run of ``dedup_top_spare`` (``097382e``)::
 
    release 1.2:  0.5740 ^ u_regs/u_bridge_core/held_read_data[0]$_DFFE_PP_/CLK
                  0.9540 ^ input external delay
