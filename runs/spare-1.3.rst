@@ -289,9 +289,10 @@ timing it arrives 0.8 ps later (section Own checks). In sign-off the
 register nearest the mean arrival is another one: release 1.2's top
 takes ``u_regs/u_bridge_core/held_read_data[0]``, whose clock arrives at
 574.0 ps, and release 1.3's takes ``g_slice[5].u_slice/row_q[44]`` at
-575.2 ps. Every data-path and capture-clock line of the two reports is
-the same to 0.1 ps; the reports round to 0.1 ps, so the reference's
-1.2 ps and the slack's 1.3 ps agree. The excerpt below is from
+575.2 ps. Each cell's delay on the data path and each arrival on the
+capture clock is the same in the two reports to 0.1 ps; the reports
+round to 0.1 ps, so the reference's 1.2 ps and the slack's 1.3 ps
+agree. The excerpt below is from
 ``setup.rpt`` of mode func at SS, in the sign-off run of
 ``dedup_top_trunk`` in ``make signoff-1.2`` (clean clone of ``76a4e26``)
 and the recorded run of ``dedup_top_spare`` (``097382e``)::
@@ -304,8 +305,8 @@ and the recorded run of ``dedup_top_spare`` (``097382e``)::
                  1.2237   data arrival time      0.0457   slack (MET)
 
 Which change of the layout moved that choice was not traced: neither run
-prints the mean, and the only wiring that changed is the tie nets' and
-that of the six moved nets (section Frozen check). The trunk's first
+prints the mean, and the only nets that sign-off counts as rerouted are
+the 110 tie nets and the six moved nets (section Frozen check). The trunk's first
 buffer drives 6.2370 fF in release 1.3 against 6.2367 fF, so the clock
 nets' loads did move slightly. Mode shift has at least 3.8 ns of setup
 slack at both levels and the same hold slacks as mode func.
