@@ -132,11 +132,15 @@ the routed figures come from commit ``6a3ad13``.
      - The core side's flush request opens the ``clk_rx`` gate straight
        from ``clk_core`` and can cut a clock pulse.
      - high
-     - The request is synchronized on an ungated ``clk_rx`` branch ahead
-       of the gate, and the gate is enabled only from ``clk_rx`` signals.
+     - The request is synchronized on the ungated ``clk_rx`` ahead of the
+       gate, whose latch takes the OR of its terms with no enable flop.
+       Only the rx reset term rises asynchronously, and the one short
+       pulse that it can cause is harmless (specification, Clock trunk
+       and gates).
      - The sign-off crossings check passes on the routed partition
-       (8 of 8 items, run at ``01a3e19``); ``test=rst_core`` exercises
-       the path.
+       (8 of 8 items, run at ``01a3e19``) and covers the request. It
+       treats ``rst_rx_n`` as a reset, and no check or test covers the
+       reset term. ``test=rst_core`` exercises the request's path.
    * - DR-13
      - An rx reset clears the write pointer before the flush request
        arrives, so the core side replays an old entry.

@@ -780,8 +780,10 @@ Each reset is asserted asynchronously and released through synchronizers
 inside the engine. Hold each for at least 4 cycles of its clock, and
 ``hresetn`` also for at least 4 ``clk_core`` cycles. Every ``clk_rxN``
 must run while a core reset completes, because the core reset flushes
-each port's FIFO through its rx side. A port's reset may come alone, and
-the rest of the engine goes on (Dhaulagiri-DEDUP specification, section
+each port's FIFO through its rx side. Outside a core reset a ``clk_rxN``
+may stop and restart at any time. Its port goes on where it stopped, and
+the other ports are not affected. A port's reset may come alone, and the
+rest of the engine goes on (Dhaulagiri-DEDUP specification, section
 Resets).
 
 Sign-off bounds the release of ``rst_core_n`` to one ``clk_core`` period

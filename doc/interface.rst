@@ -215,19 +215,21 @@ Latency and rate
 
 The engine looks up one signature every two core cycles, 595.24 million
 a second at 840 ps. A verdict with no contention leaves at most eight
-core cycles after its signature is landed at the top. From the pins, a
-one-beat packet's verdict follows its ``tlast`` transfer by the rx
-pipeline (about 6 ``clk_rx`` cycles), the FIFO crossing (about 3
-``clk_core`` cycles) and those eight cycles.
+core cycles after its signature is landed at the top. From the pins,
+``m_verdict_valid`` of an uncontended one-beat packet is high at most 3
+``clk_rxN`` cycles and 15 ``clk_core`` cycles after its ``tlast``
+transfer (16 where a synchronizer of the FIFO crossing samples one edge
+late).
 
 Registers
 ---------
 
 The registers sit behind the AHB-Lite slave. Every access is a 32-bit
-word access (``hsize`` 2). ``ID`` lives in the ``hclk`` domain and
-answers at once. Every other register lives in the core domain. An
-access to it holds ``hreadyout`` low for a few ``hclk`` cycles (at most
-16) while the bridge crosses to ``clk_core`` and back.
+word access (``hsize`` 2). ``ID`` lives in the ``hclk`` domain, and like
+the unlisted offsets it answers with no wait state. Every other register
+lives in the core domain. An access to it holds ``hreadyout`` low for a
+few ``hclk`` cycles (at most 16) while the bridge crosses to ``clk_core``
+and back.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +264,8 @@ access to it holds ``hreadyout`` low for a few ``hclk`` cycles (at most
      - RO
      -
      - bit 0 INIT_BUSY (the walker's clearing walk after a core reset),
-       bits 7:4 the current slice, bits 11:8 ``SLICES``
+       bits 7:4 the current slice (0 after a core reset), bits 11:8
+       ``SLICES``; other bits read 0
    * - 0x010
      - ``COUNTER_CLEAR``
      - WO
@@ -301,13 +304,17 @@ access to it holds ``hreadyout`` low for a few ``hclk`` cycles (at most
 
 Counters are 32 bits wide and wrap. A read returns the whole counter as
 it stood in one core cycle. Event counts from the stream ports reach the
-counters about four core cycles after the event. A write to a read-only
-register, and a write or read of an unlisted offset, completes with OKAY
-and no effect; an unlisted offset reads 0. A transfer with ``hsize`` other
-than 2 gets an ERROR response and has no effect.
+counters at most four core cycles after the ``clk_rxN`` edge of the
+event. A write to a read-only register, and a write or read of an
+unlisted offset, completes with OKAY and no effect; an unlisted offset
+reads 0. A transfer with ``hsize`` other than 2 gets an ERROR response
+and has no effect.
 
 Configuration (``CTRL`` bits 1 and 2) reaches the stream ports as a
-quasi-static setting: change it only while the ports are idle.
+quasi-static setting. No first beat may transfer on any port from the
+write's address phase until the write completes. A packet that started
+before is hashed with the old setting, and one that starts after with
+the new.
 
 Port counters through resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,8 +335,9 @@ either side changes what they see:
        when an odd number of its events has occurred on the port since
        the port's previous rx reset, those that a core reset kept from
        the counter included. Stall cycles count again only from the
-       third rising ``clk_rxN`` edge after the release, because the port's
-       own reset synchronizer holds its rx side until then.
+       third rising ``clk_rxN`` edge after the release (the first with
+       ``test_mode`` at 1), because the port's own reset synchronizer
+       holds its rx side until then.
    * - ``rst_core_n``
      - Both return to 0 and count nothing while ``rst_core_n`` is low.
        Every event at a rising ``clk_rxN`` edge after the release counts,
@@ -344,12 +352,13 @@ adds six stall cycles before the beat transfers (see After a reset).
 After a reset
 -------------
 
-The core and rx resets are asserted asynchronously and released through
-a synchronizer on the clock of each domain that uses them, and
-``hresetn`` is released synchronously to ``hclk``. The table gives, for
-each reset, when the first access after its release succeeds. Edges are
-counted from the release of the pin, and a port is given as its receiver
-samples it at each rising edge.
+The core and rx resets are asserted asynchronously and released through a
+synchronizer on the clock of each domain that uses them. ``hresetn`` acts
+at the rising ``hclk`` edge that samples it low, and ``hreadyout`` is
+high from that edge. The table gives, for each reset, when the first
+access after its release succeeds. Edges are counted from the release of
+the pin, and a port is given as its receiver samples it at each rising
+edge.
 
 .. list-table::
    :header-rows: 1

@@ -51,10 +51,12 @@ writes the packet's signature and tag into its signature FIFO. The core
 side of the FIFO presents one entry at a time on ``sig_valid`` and
 ``sig_data``. The top lands each presented entry in a landing register,
 grants one landed entry every two core cycles in round-robin order, and
-looks its signature up in every live slice of the window. A signature
-that is found gives a drop verdict. A signature that is not found gives
-a keep verdict and is written into the current slice. The verdict leaves
-on ``m_verdict_*``.
+looks its signature up in every live slice of the window. A port alone is
+granted at most one signature every four core cycles (297.6 million a
+second, against the 74.4 million minimum-size packets a second of a 50GbE
+port). A signature that is found gives a drop verdict. A signature that
+is not found gives a keep verdict and is written into the current slice.
+The verdict leaves on ``m_verdict_*``.
 
 Verdicts leave in the order in which their signatures were granted. Two
 packets from different ports have no defined order between them. Two
@@ -66,6 +68,10 @@ Packet signature
 
 Beats and bytes
 ~~~~~~~~~~~~~~~
+
+Each packet is a frame from its destination address on, without the FCS.
+An FCS would be hashed in frames of up to 256 bytes, and it differs
+between copies that differ in tags or masked fields.
 
 Byte lane ``k`` of a beat is ``tdata[8k+7:8k]``, and byte ``k`` of beat
 ``b`` of a packet sits at position ``32b+k`` of the raw stream. A byte
@@ -202,13 +208,16 @@ Slices and rollover
 ~~~~~~~~~~~~~~~~~~~
 
 The window is a ring of ``SLICES`` slices of two banks each. One slice is
-current, the next one in the ring is retiring, and the other
-``SLICES - 2`` together with the current one are live. A lookup reads
-the row that the index selects in every live slice and compares ``T``
-with its ``4*(SLICES-1)`` entries. The retiring slice is being cleared
-by the walker and is never read by a lookup.
+current, the next one in the ring (the current slice plus one, modulo
+``SLICES``) is retiring, and the other ``SLICES - 2`` together with the
+current one are live. A lookup reads the row that the index selects in
+every live slice and compares ``T`` with its ``4*(SLICES-1)`` entries.
+The retiring slice is being cleared by the walker and is never read by a
+lookup.
 
-The slice timer counts core cycles. When it reaches ``SLICE_PERIOD`` and
+The slice timer counts core cycles. It starts counting at the release of
+``rst_core_n``, during the clearing walk. When its count reaches
+``SLICE_PERIOD``, or already stands above a lower value just written, and
 the walker has finished, the current pointer advances at the next slot
 boundary: the cleared retiring slice becomes current, and the oldest live
 slice becomes retiring. The timer restarts and the walker clears the new
@@ -447,18 +456,27 @@ each term is set one edge before the region needs the clock:
      - lookup occupancy, the walker in that half (the init walk included),
        core reset
    * - ``clk_rx`` at each partition's pin
-     - raw ``s_axis_tvalid``, the rx pipeline busy, the FIFO not empty as
-       the rx side sees it, the synchronized core flush request, rx
-       reset
+     - raw ``s_axis_tvalid``, the rx pipeline busy or ``tready`` low, the
+       FIFO not empty as the rx side sees it, the synchronized core flush
+       request, a flush in progress on the rx side, rx reset (asserted
+       asynchronously)
 
-Test mode forces every gate on. The ``clk_rx`` gate's enable flop and
-the synchronizer of the core side's flush request run on an ungated
-``clk_rx`` branch taken ahead of the gate, so the gate never opens from a
-signal of another clock. The enable flops at the hub run on the ungated
-core branch. The path from a leaf to an enable flop has a whole cycle,
-and the enable reaches its gate, whose clock is about 400 ps earlier,
-with about 150 ps to spare at the slow corner. Every enable is met in
-mode func with no timing exception.
+Test mode forces every gate on. The enable flops at the hub run on the
+ungated core branch. The path from a leaf to an enable flop has a whole
+cycle, and the enable reaches its gate, whose clock is about 400 ps
+earlier, with about 150 ps to spare at the slow corner. Every enable is
+met in mode func with no timing exception.
+
+The ``clk_rx`` gate's latch takes the OR of its terms with no enable
+flop. The synchronizers of the core side's flush request and of the rx
+reset run on the ungated ``clk_rx`` ahead of the gate, and every term but
+the rx reset changes only after a ``clk_rx`` edge. The reset term rises
+as soon as ``rst_rxN_n`` is asserted, because the reset synchronizer is
+cleared asynchronously, so an assertion just before a rising edge can
+shorten that ``clk_rx`` pulse. This is harmless, because the gate is
+closed only while the port is idle. The flops that it clocks then hold
+their values, or get at least four full edges of the reset after the
+short one.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -508,7 +526,9 @@ because no ASAP7 scan flop has an asynchronous reset. Each reset must be
 held for at least 4 cycles of its clock, and ``hresetn`` also for at
 least 4 ``clk_core`` cycles, so that the core half of the register bridge
 sees it. A core reset flushes every FIFO through its port's rx side, so
-every ``clk_rxN`` must run while it completes.
+every ``clk_rxN`` must run while it completes. Outside a core reset a
+``clk_rxN`` may stop and restart at any time. Its port goes on where it
+stopped, and the other ports are not affected.
 
 .. list-table::
    :header-rows: 1
@@ -526,11 +546,14 @@ every ``clk_rxN`` must run while it completes.
        configuration and the counters reset, and every FIFO is flushed.
        Each partition's rx side drops the packet in progress (it accepts
        the packet's remaining beats once ``tready`` returns and discards
-       them up to ``tlast``). ``m_verdict_valid`` stays low, and the
-       walker clears the window before lookups resume.
+       them up to ``tlast``). ``m_verdict_valid`` is low from the first
+       rising ``clk_core`` edge after the assertion, and a verdict valid
+       at that edge may still transfer there. The walker clears the
+       window before lookups resume.
    * - ``hresetn``
      - Only the AHB-Lite slave and its half of the register bridge reset.
-       Configuration and counters keep their values.
+       Configuration and counters keep their values. A write whose data
+       phase the reset cuts may or may not take effect.
 
 FIFO flush
 ~~~~~~~~~~
