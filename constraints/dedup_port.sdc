@@ -43,7 +43,8 @@ set rx_edge [at_mean_arrival clk_rx]
 set axis_in [get_ports {s_axis_tvalid s_axis_tlast s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser[*]}]
 set_input_delay {*}$rx_edge -max 1450 $axis_in
 set_input_delay {*}$rx_edge -min 0 $axis_in
-# tready is registered, so 1.45 ns outside leaves about 1.5 ns of slack for the flop and its pin route.
+# tready leaves a register through one AND gate with the rx reset, so 1.45 ns outside leaves about 1.5 ns of
+# slack for the flop, the gate and its pin route.
 set_output_delay {*}$rx_edge -max 1450 [get_ports s_axis_tready]
 set_output_delay {*}$rx_edge -min 0 [get_ports s_axis_tready]
 

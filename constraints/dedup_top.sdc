@@ -48,7 +48,8 @@ set core_edge [at_mean_arrival clk_core]
 set bus_edge [at_mean_arrival hclk]
 
 # Receive streams
-# tready is registered in its partition, so a 1.40 ns budget like the inputs' leaves it about 1.5 ns of slack.
+# tready leaves a register in its partition through one AND gate with the rx reset, so a 1.40 ns budget like
+# the inputs' leaves it about 1.5 ns of slack.
 for {set port 0} {$port < 8} {incr port} {
   set rx_edge [at_mean_arrival clk_rx$port]
   set stream [get_ports [list s${port}_axis_tvalid s${port}_axis_tlast s${port}_axis_tdata[*] \

@@ -407,6 +407,12 @@ proc reason {command options from to value} {
         synchronizers."]
     }
     set_max_delay {
+      set to_ports [names $to ports]
+      if {$resets && [llength $to_ports] > 0 && $mode eq "func"
+          && [llength [lsearch -all -inline -not -regexp $to_ports {^s[0-7]_axis_tready$}]] == 0} {
+        return [list 1 "An rx reset also drops its port's tready at once, so that no beat is taken at an edge where\
+          the input register is in reset. The arc is held to 800 ps between the pins."]
+      }
       if {$resets && ![llength $to]} {
         if {$mode eq "shift"} {
           return [list 1 "With test mode set the raw resets drive the logic directly, within one shift period."]

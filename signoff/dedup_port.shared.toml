@@ -1,4 +1,4 @@
-# Partition sign-off settings shared by releases 1.0 and 1.1
+# Partition sign-off settings shared by every release
 
 [[mode]]
 name = "func"

@@ -1,14 +1,10 @@
-# Top sign-off settings shared by releases 1.0 and 1.1
+# Top sign-off settings shared by every release
 
 # The top's timing audit walks about 2,700 ports and their exceptions in one thread
 patience = 3
 
 [[macro]]
 name = "fakeram_256x128"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dedup_top.sdc"]
 
 [[mode]]
 name = "shift"
