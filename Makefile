@@ -197,3 +197,4 @@ include mk/signoff.mk
 include mk/eco.mk
 include mk/trunk.mk
 include mk/spare.mk
+include mk/fix.mk

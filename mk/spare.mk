@@ -1,7 +1,7 @@
 # Release 1.3
 
 .PHONY: eco-spare-port eco-spare image-spare spare-lists spare-lists-check spare-coverage-port spare-coverage-top spare-coverage-1.2-port \
-  spare-coverage-1.2-top spare-checks signoff-port-spare signoff-top-spare signoff
+  spare-coverage-1.2-top spare-checks signoff-port-spare signoff-top-spare signoff-1.3
 
 SPARE := build/spare
 SPARE_PORT := $(SPARE)/flow/dedup_port
@@ -164,9 +164,9 @@ spare-checks: eco-spare
 	  exit $$status
 
 # Build the chain from release 1.0 up, and sign off release 1.3 with every own check
-signoff: eco-spare
-	@$(call run_checks,signoff,$(MAKE) --no-print-directory,signoff-port-spare signoff-top-spare spare-checks,$(SPARE)/signoff-steps)
-	@echo "signoff: release 1.3 signed off, and every own check passed"
+signoff-1.3: eco-spare
+	@$(call run_checks,signoff-1.3,$(MAKE) --no-print-directory,signoff-port-spare signoff-top-spare spare-checks,$(SPARE)/signoff-steps)
+	@echo "signoff-1.3: release 1.3 signed off, and every own check passed"
 
 # Pictures of the spare groups on both routed levels
 SPARE_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \

@@ -3,12 +3,13 @@
 SIGNOFF_OUT := build/signoff-ci
 CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-scripts test-scripts-eco bench-top bench-port bench-top-eco bench-port-eco xcheck-eco
+.PHONY: test test-scripts test-scripts-eco bench-top bench-port bench-top-eco bench-port-eco xcheck-eco \
+  test-scripts-fix bench-top-fix bench-port-fix xcheck-fix
 
 # Run the continuous-integration set
-# It builds release 1.0's partition and the top's netlist, and runs the bench of release 1.1, which release
-# 1.2 shares. Release 1.0's own bench, which has not changed since its sign-off, runs in signoff-1.0.
-test: test-scripts test-scripts-eco xcheck-eco ci-flow bench-top-eco bench-port-eco
+# It builds release 1.0's partition and the top's netlist, and runs the bench of release 1.4. The benches of
+# releases 1.0 and 1.1, which releases 1.2 and 1.3 share, run in signoff-1.0 and signoff-1.3.
+test: test-scripts test-scripts-fix xcheck-fix ci-flow bench-top-fix bench-port-fix
 
 # Check the model, the generated files and the own scripts
 test-scripts:
@@ -18,6 +19,8 @@ test-scripts:
 	signoff validate signoff/dedup_top_trunk.toml
 	signoff validate signoff/dedup_port_spare.toml
 	signoff validate signoff/dedup_top_spare.toml
+	signoff validate signoff/dedup_port_fix.toml
+	signoff validate signoff/dedup_top_fix.toml
 	LAYOUT_TOOL=$(LAYOUT_TOOL) FLOW_HOME=$(FLOW_HOME) python3 -m pytest -q model tests
 
 # Run the bench and its mutants at each level
@@ -58,3 +61,20 @@ xcheck:
 
 xcheck-eco: eco-src
 	@$(MAKE) --no-print-directory xcheck XCHECK=$(ECO)/xcheck XCHECK_LIST=$(ECO_SRC)/rtl/dedup_top.f
+
+# Check the patched model and case files, and run the bench of release 1.4 at each level
+test-scripts-fix: fix-src
+	@echo "test-scripts-fix: patched model and case files"
+	cd $(FIX_SRC) && python3 tests/cases/gen_cases.py --check
+	python3 -m pytest -q $(FIX_SRC)/model
+
+bench-top-fix: fix-src
+	@echo "bench-top-fix: $(CHECKS) of dedup_top_fix"
+	signoff run signoff/dedup_top_fix.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_top_fix -j $(THREADS)
+
+bench-port-fix: fix-src
+	@echo "bench-port-fix: $(CHECKS) of dedup_port_fix"
+	signoff run signoff/dedup_port_fix.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_port_fix -j $(THREADS)
+
+xcheck-fix: fix-src
+	@$(MAKE) --no-print-directory xcheck XCHECK=$(FIX)/xcheck XCHECK_LIST=$(FIX_SRC)/rtl/dedup_top.f

@@ -5,8 +5,10 @@
 # file lists, so the sign-off command reads the same files as the flow, and
 # the release 1.1 descriptions designs/dedup_top_eco.json and
 # designs/dedup_port_eco.json, which name the copy of the sources that the
-# release 1.1 patch is applied to. Run with --check to fail when a committed
-# file differs.
+# release 1.1 patch is applied to, and the release 1.4 descriptions
+# designs/dedup_top_fix.json and designs/dedup_port_fix.json, which name the
+# copy that also carries the release 1.4 patch, with release 1.4's added
+# constraints. Run with --check to fail when a committed file differs.
 
 import argparse
 import json
@@ -32,8 +34,9 @@ BENCH_RUNS = [
 ]
 MODELS = ["tb/models/fakeram_256x128.v"]
 
-# Patched copy of rtl/, tb/, model/ and tests/cases/ for release 1.1
+# Patched copies of rtl/, tb/, model/ and tests/cases/ for releases 1.1 and 1.4
 ECO_SOURCES = "build/eco/src"
+FIX_SOURCES = "build/fix/src"
 ECO_FOLDERS = ("rtl/", "tb/", "model/", "tests/")
 
 
@@ -110,10 +113,10 @@ def port_design():
     return design
 
 
-def eco_design(design):
-    """Point a release 1.0 description at the patched copy of its sources."""
+def eco_design(design, sources=ECO_SOURCES, extra_sdc=None):
+    """Point a release 1.0 description at a patched copy of its sources, and add constraints."""
     def moved(path):
-        return f"{ECO_SOURCES}/{path}" if path.startswith(ECO_FOLDERS) else path
+        return f"{sources}/{path}" if path.startswith(ECO_FOLDERS) else path
 
     design = json.loads(json.dumps(design))
     for key in ("files", "model"):
@@ -121,7 +124,9 @@ def eco_design(design):
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["data"] = [moved(path) for path in bench["data"]]
-    bench["defines"] = {"CASE_DIR": f'"{ECO_SOURCES}/tests/cases"'}
+    bench["defines"] = {"CASE_DIR": f'"{sources}/tests/cases"'}
+    if extra_sdc:
+        design["flow"]["sdc"].append(extra_sdc)
     return design
 
 
@@ -132,7 +137,9 @@ def main():
 
     stale = 0
     designs = (("dedup_top", top_design()), ("dedup_port", port_design()),
-               ("dedup_top_eco", eco_design(top_design())), ("dedup_port_eco", eco_design(port_design())))
+               ("dedup_top_eco", eco_design(top_design())), ("dedup_port_eco", eco_design(port_design())),
+               ("dedup_top_fix", eco_design(top_design(), FIX_SOURCES, "constraints/dedup_top_fix.sdc")),
+               ("dedup_port_fix", eco_design(port_design(), FIX_SOURCES, "constraints/dedup_port_fix.sdc")))
     for name, design in designs:
         path = ROOT / "designs" / f"{name}.json"
         text = json.dumps(design, indent=2) + "\n"

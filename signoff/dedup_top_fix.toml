@@ -1,0 +1,31 @@
+include = ["signoff/dedup_top.limits.toml", "signoff/dedup_top.shared.toml"]
+design = "designs/dedup_top_fix.json"
+
+# Release 1.4 changes only the partition, so the top keeps release 1.0's netlist
+[files]
+synth = "build/flow/dedup_top/synth/dedup_top.v"
+def = "build/fix/flow-top/routed/dedup_top.def"
+gds = "build/fix/flow-top/routed/dedup_top.gds"
+
+# Release 1.4's partition, by its abstract, layout and timing views, and the verdict of its own run
+[[macro]]
+name = "dedup_port"
+lef = "build/fix/flow/dedup_port/routed/dedup_port.lef"
+gds = "build/fix/flow/dedup_port/routed/dedup_port.gds"
+lib = { slow = "build/fix/flow/dedup_port/routed/dedup_port_slow.lib", typical = "build/fix/flow/dedup_port/routed/dedup_port_typical.lib", fast = "build/fix/flow/dedup_port/routed/dedup_port_fast.lib" }
+report = "build/signoff/dedup_port_fix/report.json"
+
+# The top's layout is release 1.3's
+# The start is the DEF that the flow wrote of release 1.3's final top database, since sign-off refuses a start
+# that is byte-identical to the final layout.
+[frozen]
+start = "build/spare/flow-top/results/asap7/dedup_top/base/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "release 1.4 changes only the partition's logic, behind unchanged pins, so the top keeps release 1.3's netlist and layout"
+
+
+# Functional mode, with release 1.4's bound on the arc from each rx reset to its tready
+[[mode]]
+name = "func"
+sdc = ["constraints/dedup_top.sdc", "constraints/dedup_top_fix.sdc"]
