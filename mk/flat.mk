@@ -1,6 +1,6 @@
 # Flat timing and clock figures of the routed top
 
-.PHONY: flat-timing flat-clocks
+.PHONY: flat-timing flat-clocks reset-arc
 
 FLAT ?= build/flat
 
@@ -69,3 +69,22 @@ $(FLAT)/clocks/%/clock_report.txt: scripts/flat_clocks.tcl scripts/flat_timing.t
 	@sed 's/^/flat-clocks: $(subst _, ,$*): /' $@
 
 flat-clocks: $(foreach session,$(FLAT_CLOCK_SESSIONS),$(FLAT)/clocks/$(session)/clock_report.txt)
+
+# Arc from each rx reset to its tready in mode func at SS, through the synchronizer's clear
+# The partition keeps 600 ps of the top's 800 ps between the pins (Dhaulagiri-DEDUP specification, section
+# Port budgets).
+ARC_PORT_LIMIT ?= 600
+ARC_TOP_LIMIT  ?= 800
+
+reset-arc:
+	@echo "reset-arc: partition and flat top at SS, mode func, $(THREADS) threads"
+	@mkdir -p $(FLAT)/reset-arc
+	@$(call layout_script,scripts/reset_arc.tcl,$(FLAT)/reset-arc/port.log,\
+	  ARC_LEVEL=port ARC_LIBS="$(FLAT_slow_LIBS)" ARC_NETLIST=$(FLAT_PORT_NETLIST) ARC_SPEF=$(FLAT_PORT_SPEF) \
+	  ARC_SDC="$(PORT_SDC)" ARC_LIMIT=$(ARC_PORT_LIMIT))
+	@grep -h "^reset_arc: " $(FLAT)/reset-arc/port.log | sed 's/^reset_arc: /reset-arc: /'
+	@$(call layout_script,scripts/reset_arc.tcl,$(FLAT)/reset-arc/top.log,\
+	  ARC_LEVEL=top ARC_LIBS="$(FLAT_slow_LIBS)" ARC_NETLIST=$(FLAT_TOP_NETLIST) ARC_SPEF=$(FLAT_TOP_SPEF) \
+	  ARC_PORT_NETLIST=$(FLAT_PORT_NETLIST) ARC_PORT_SPEF=$(FLAT_PORT_SPEF) ARC_SDC="$(FLAT_func_SDC)" \
+	  ARC_LIMIT=$(ARC_TOP_LIMIT))
+	@grep -h "^reset_arc: " $(FLAT)/reset-arc/top.log | sed 's/^reset_arc: /reset-arc: /'
