@@ -89,6 +89,7 @@ set spare_count 0
 set spare_area 0
 set others 0
 set unplaced {}
+set used_spares {}
 foreach inst $instances {
   set name [$inst getName]
   if {![$inst isPlaced]} {
@@ -101,7 +102,20 @@ foreach inst $instances {
   set x [expr {[$box xMin] + [$box xMax]}]
   set y [expr {[$box yMin] + [$box yMax]}]
   set area [expr {wide([$box getDX]) * [$box getDY]}]
-  if {[string equal -length [string length $prefix] $prefix $name]} {
+  set is_spare [string equal -length [string length $prefix] $prefix $name]
+
+  # Count a spare whose output reaches a cell other than a spare as logic, since an ECO has used it
+  set used 0
+  foreach iterm [expr {$is_spare ? [$inst getITerms] : {}}] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      set other_name [[$other getInst] getName]
+      if {![string equal -length [string length $prefix] $prefix $other_name]} { set used 1 }
+    }
+  }
+  if {$used} {
+    lappend used_spares $name
+  } elseif {$is_spare} {
     incr spare_count
     incr spare_area $area
     if {[info exists spares($master_name)]} {
@@ -134,6 +148,9 @@ if {[llength $unplaced] == 1} {
 set logic_count [expr {[llength $logic] / 3}]
 puts "spare_coverage: $logic_count logic cells, $spare_count spares with prefix $prefix,\
   $others other instances (fill, taps, blocks)"
+if {[llength $used_spares] > 0} {
+  puts "spare_coverage: [llength $used_spares] spares in use, counted as logic: [join [lsort $used_spares] {, }]"
+}
 if {$logic_count == 0} {
   fail "no logic cells in [$block getName]"
 }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the spare groups of a routed level."""
+"""Picture of the spare groups of a routed level, and of the nets of a fix that uses them."""
 
 import argparse
 import sys
@@ -14,7 +14,9 @@ STYLES = {
     "block": (0x505860, 1, False),
     "neighbour": (0xffe020, 2, False),
     "tie": (0x30c8ff, 1, False),
+    "touched": (0x40ff40, 2, False),
     "spare": (0xff2020, 1, True),
+    "used": (0xffffff, 1, True),
     "die": (0x808080, 1, True),
 }
 
@@ -25,6 +27,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--rerouted", required=True, help="nets that the stage routed, a kind and a name a line")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--used", nargs="*", default=[], help="spares that a fix has connected")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=320)
     args = parser.parse_args()
@@ -34,9 +37,9 @@ def main():
     with open(args.rerouted) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
-            if len(words) != 2 or words[0] not in ("tie", "displaced", "neighbour"):
+            if len(words) not in (2, 3) or words[0] not in ("tie", "displaced", "neighbour", "touched"):
                 sys.exit(f"spare_picture: FAIL cannot read line {number} of {args.rerouted}: {line.strip()}")
-            nets[plain(words[1])] = "tie" if words[0] == "tie" else "neighbour"
+            nets[plain(words[1])] = "neighbour" if words[0] == "displaced" else words[0]
 
     # Copy their wires
     layout = read_layout(args.def_path, args.lef)
@@ -62,6 +65,7 @@ def main():
     sizes = macro_sizes(args.lef)
     units = round(1 / layout.dbu)
     spares = 0
+    used = 0
     for name, (master, x, y, orient) in read_components(args.def_path).items():
         if master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
@@ -70,7 +74,10 @@ def main():
         width, height = (round(value * units) for value in sizes[master])
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
-        if name.startswith(args.prefix):
+        if plain(name) in args.used:
+            part = "used"
+            used += 1
+        elif name.startswith(args.prefix):
             part = "spare"
             spares += 1
         else:
@@ -78,8 +85,10 @@ def main():
         canvas.shapes(layers[part]).insert(db.Box(x, y, x + width, y + height))
     if spares == 0:
         sys.exit(f"spare_picture: FAIL no cell is named {args.prefix}*")
+    if used != len(args.used):
+        sys.exit(f"spare_picture: FAIL {len(args.used) - used} of the used spares are not in the DEF")
     die = draw_die(layout, canvas, layers["die"], 500)
-    print(f"spare_picture: {spares} spares and {len(found)} nets drawn")
+    print(f"spare_picture: {spares} free spares, {used} used and {len(found)} nets drawn")
 
     # Draw the picture
     height = save_picture(picture, STYLES, die, 1, args.out, args.width)

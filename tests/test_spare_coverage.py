@@ -76,6 +76,17 @@ def test_far_kind_fails():
     assert last_line(result) == f"spare_coverage: FAIL {NAND} reaches 43.551 um at u_dedup_reg_1, beyond 20 um"
 
 
+def test_used_spare_is_logic():
+    result = run("used_spare.def")
+    assert result.returncode == 1
+    assert ("spare_coverage: 11 logic cells, 5 spares with prefix spare_, 0 other instances (fill, taps, blocks)"
+            in result.stdout)
+    assert "spare_coverage: 1 spares in use, counted as logic: spare_nand_1" in result.stdout
+    assert kinds(result.stdout) == {INV: ("2", "16.956", "u_match_1"), NAND: ("1", "43.551", "u_dedup_reg_1")}
+    assert "share 15.385 %" in result.stdout
+    assert last_line(result) == f"spare_coverage: FAIL {NAND} reaches 43.551 um at u_dedup_reg_1, beyond 20 um"
+
+
 def test_kind_without_spare_fails():
     result = run("pass.def", SPARE_KINDS=f"{INV} {NAND} {NOR}")
     assert result.returncode == 1
