@@ -1,4 +1,4 @@
-include = ["signoff/dedup_top.limits.toml", "signoff/dedup_top.shared.toml", "signoff/dedup_top.func.toml"]
+include = ["signoff/dedup_top.limits.toml", "signoff/dedup_top.func.toml", "signoff/dedup_top.shared.toml"]
 design = "designs/dedup_top_eco.json"
 
 # The top's netlist is release 1.0's, since release 1.1 changes only the partition

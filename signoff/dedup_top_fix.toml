@@ -1,4 +1,4 @@
-include = ["signoff/dedup_top.limits.toml", "signoff/dedup_top.shared.toml"]
+include = ["signoff/dedup_top.limits.toml", "signoff/dedup_top_fix.func.toml", "signoff/dedup_top.shared.toml"]
 design = "designs/dedup_top_fix.json"
 
 # Release 1.4 changes only the partition, so the top keeps release 1.0's netlist
@@ -23,9 +23,3 @@ start = "build/spare/flow-top/results/asap7/dedup_top/base/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "release 1.4 changes only the partition's logic, behind unchanged pins, so the top keeps release 1.3's netlist and layout"
-
-
-# Functional mode, with release 1.4's bound on the arc from each rx reset to its tready
-[[mode]]
-name = "func"
-sdc = ["constraints/dedup_top.sdc", "constraints/dedup_top_fix.sdc"]
