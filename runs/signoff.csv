@@ -37,6 +37,25 @@ dedup_port_eco,setup_slack_ns,0.113139
 dedup_port_eco,synth_cells,15795
 dedup_port_eco,timed_endpoints,10130
 dedup_port_eco,wire_length_um,134379
+dedup_port_fix,bench_cycles,8431
+dedup_port_fix,bench_idle_end_ns,7066.8
+dedup_port_fix,bench_idle_start_ns,5777.3
+dedup_port_fix,bench_load_end_ns,5170.1
+dedup_port_fix,bench_load_start_ns,970.1
+dedup_port_fix,bench_lookup_mpps,595.24
+dedup_port_fix,cell_area_um2,2926.83
+dedup_port_fix,core_area_um2,4466.61
+dedup_port_fix,die_area_um2,4771.51
+dedup_port_fix,excepted_endpoints,506
+dedup_port_fix,exceptions,23
+dedup_port_fix,hold_slack_ns,0.018886
+dedup_port_fix,max_delays_ns,20.698
+dedup_port_fix,period_ns,0.84
+dedup_port_fix,power_mw,1.53961
+dedup_port_fix,setup_slack_ns,0.113135
+dedup_port_fix,synth_cells,15796
+dedup_port_fix,timed_endpoints,10130
+dedup_port_fix,wire_length_um,134941
 dedup_port_spare,bench_cycles,8431
 dedup_port_spare,bench_idle_end_ns,7066.8
 dedup_port_spare,bench_idle_start_ns,5777.3
@@ -94,6 +113,25 @@ dedup_top_eco,setup_slack_ns,0.046983
 dedup_top_eco,synth_cells,22976
 dedup_top_eco,timed_endpoints,31779
 dedup_top_eco,wire_length_um,411165
+dedup_top_fix,bench_cycles,8431
+dedup_top_fix,bench_idle_end_ns,7066.8
+dedup_top_fix,bench_idle_start_ns,5777.3
+dedup_top_fix,bench_load_end_ns,5170.1
+dedup_top_fix,bench_load_start_ns,970.1
+dedup_top_fix,bench_lookup_mpps,595.24
+dedup_top_fix,cell_area_um2,4771.36
+dedup_top_fix,core_area_um2,109552
+dedup_top_fix,die_area_um2,112412
+dedup_top_fix,excepted_endpoints,2452
+dedup_top_fix,exceptions,26
+dedup_top_fix,hold_slack_ns,0.013272
+dedup_top_fix,max_delays_ns,18.179
+dedup_top_fix,period_ns,0.84
+dedup_top_fix,power_mw,181.167
+dedup_top_fix,setup_slack_ns,0.045721
+dedup_top_fix,synth_cells,22976
+dedup_top_fix,timed_endpoints,31779
+dedup_top_fix,wire_length_um,411601
 dedup_top_spare,bench_cycles,8431
 dedup_top_spare,bench_idle_end_ns,7066.8
 dedup_top_spare,bench_idle_start_ns,5777.3
