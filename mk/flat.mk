@@ -72,7 +72,8 @@ flat-clocks: $(foreach session,$(FLAT_CLOCK_SESSIONS),$(FLAT)/clocks/$(session)/
 
 # Arc from each rx reset to its tready in mode func at SS, through the synchronizer's clear
 # The partition keeps 600 ps of the top's 800 ps between the pins (Dhaulagiri-DEDUP specification, section
-# Port budgets).
+# Port budgets). The last session times the top with the partition's timing view, as sign-off does, whose
+# arc is the test-mode bypass.
 ARC_PORT_LIMIT ?= 600
 ARC_TOP_LIMIT  ?= 800
 
@@ -88,3 +89,7 @@ reset-arc:
 	  ARC_PORT_NETLIST=$(FLAT_PORT_NETLIST) ARC_PORT_SPEF=$(FLAT_PORT_SPEF) ARC_SDC="$(FLAT_func_SDC)" \
 	  ARC_LIMIT=$(ARC_TOP_LIMIT))
 	@grep -h "^reset_arc: " $(FLAT)/reset-arc/top.log | sed 's/^reset_arc: /reset-arc: /'
+	@$(call layout_script,scripts/reset_arc.tcl,$(FLAT)/reset-arc/view.log,\
+	  ARC_LEVEL=view ARC_LIBS="$(FLAT_slow_LIBS) $(TOP_PORT_DIR)/dedup_port_slow.lib" ARC_NETLIST=$(FLAT_TOP_NETLIST) \
+	  ARC_SPEF=$(FLAT_TOP_SPEF) ARC_SDC="$(FLAT_func_SDC)" ARC_LIMIT=$(ARC_TOP_LIMIT))
+	@grep -h "^reset_arc: " $(FLAT)/reset-arc/view.log | sed 's/^reset_arc: /reset-arc: /'

@@ -13,8 +13,8 @@ foreach name {ARC_LEVEL ARC_LIBS ARC_NETLIST ARC_SPEF ARC_SDC ARC_LIMIT} {
   }
 }
 set level $::env(ARC_LEVEL)
-if {$level ni {port top}} {
-  fail "ARC_LEVEL must be port or top, not '$level'"
+if {$level ni {port top view}} {
+  fail "ARC_LEVEL must be port, top or view, not '$level'"
 }
 set limit $::env(ARC_LIMIT)
 if {![string is double -strict $limit] || $limit <= 0} {
@@ -38,7 +38,13 @@ foreach file $inputs {
 # Load the corner, the netlists and their wires
 foreach library $::env(ARC_LIBS) { read_liberty $library }
 read_verilog $::env(ARC_NETLIST)
-if {$level eq "top"} {
+if {$level eq "view"} {
+  # The partitions come from their timing view, as sign-off takes them
+  link_design dedup_top
+  read_spef $::env(ARC_SPEF)
+  set pairs {}
+  for {set port 0} {$port < 8} {incr port} { lappend pairs rst_rx${port}_n s${port}_axis_tready }
+} elseif {$level eq "top"} {
   read_verilog $::env(ARC_PORT_NETLIST)
   link_design -hier dedup_top
   read_spef $::env(ARC_SPEF)
