@@ -88,9 +88,9 @@ set_max_delay 3199 -ignore_clock_latency -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]
 
 # Configuration
-# cfg_* change only while the port is idle and are read on the receive clock without a synchronizer. The top
-# takes one core period to bring them to the pins, and the rest of a receive period (2,359 ps) is left for
-# the strip and mask logic and the hash behind it.
+# cfg_* change only while no first beat can transfer, and are read on the receive clock without a
+# synchronizer. The top takes one core period to bring them to the pins, and the rest of a receive period
+# (2,359 ps) is left for the strip and mask logic and the hash behind it.
 set cfg_ports [get_ports {cfg_strip_en cfg_mask_en}]
 # Quasi-static configuration crosses into clk_rx unsynchronized, bounded to the rest of a receive period.
 set_max_delay 2359 -ignore_clock_latency -from $cfg_ports

@@ -79,7 +79,7 @@ reason = "asserted asynchronously and released through the reset synchronizer u_
 [[crossing]]
 scheme = "static"
 from = ["cfg_strip_en", "cfg_mask_en"]
-reason = "quasi-static configuration, changed only while the ports are idle (Dhaulagiri-DEDUP interface, section Registers), registered once on clk_rx"
+reason = "quasi-static configuration, written only while no first beat can transfer on any port (Dhaulagiri-DEDUP interface, section Registers), registered once on clk_rx"
 
 # Power from the bench's workload run, which saturates every port and then idles with the clocks gated
 [power]

@@ -70,7 +70,7 @@ reason = "read data held on clk_core until the bridge's acknowledge, taken on hc
 scheme = "static"
 from = ["u_regs.u_reg_file.cfg_strip_en", "u_regs.u_reg_file.cfg_mask_en"]
 to = ["u_port*.cfg_strip_en", "u_port*.cfg_mask_en"]
-reason = "quasi-static configuration, changed only while the ports are idle (Dhaulagiri-DEDUP interface, section Registers), registered once on clk_rx inside each partition"
+reason = "quasi-static configuration, written only while no first beat can transfer on any port (Dhaulagiri-DEDUP interface, section Registers), registered once on clk_rx inside each partition"
 
 # Asynchronous inputs
 [[crossing]]
