@@ -4,23 +4,64 @@ Integration notes
 ``dedup_top`` is one duplicate-removal engine for a group of eight ports.
 The chip places four copies of it, each with its own clocks, resets,
 verdict port and AHB-Lite slave. Both levels are routed to GDS and
-signed off. Release 1.3 is commit ``4195176``, whose sign-off with the
-release bars ended SIGNOFF PASS for the partition (``dedup_port_spare``,
-29 checks) and for the top (``dedup_top_spare``, 31 checks). It adds
-spare cells to both levels as an ECO on release 1.2's routed layouts,
-and changes nothing at the pins. Release 1.2 (commit ``d7be253``) routed
-the ``clk_core`` trunk again with its rule, and release 1.1 (commit
-``45f61c9``) changed the field mask inside the partition.
-These notes give you what you need to place and time the copies from the
-views alone.
+signed off. Release 1.4 drops each port's ``tready`` as soon as its rx
+reset is asserted, through one spare cell of release 1.3 connected in
+metal alone, and adds a bound on the new arc from ``rst_rxN_n`` to
+``sN_axis_tready``. Release 1.3 (commit ``4195176``) added spare cells
+to both levels, release 1.2 (commit ``d7be253``) routed the ``clk_core``
+trunk again with its rule, and release 1.1 (commit ``45f61c9``) changed
+the field mask inside the partition. These notes give you what you need
+to place and time the copies from the views alone.
 
 The figures come from the top layout of ``7905804`` on the partition of
 ``52d4be7``, timed with the hand-off constraints of ``68042ae``, which is
 release 1.0, except where a section says otherwise. The top's layout and
 constraints are the same in release 1.1, release 1.2 moves the timing
 views of the top by at most 0.02 ps, and release 1.3 moves the hand-off
-constraints by at most 0.9 ps. Each figure names the make target that
-gives it.
+constraints by at most 0.9 ps. Release 1.4 leaves every one of those
+figures as it was and adds the arc of section Resets. Each figure names
+the make target that gives it.
+
+Release 1.4
+-----------
+
+Release 1.4 gates each port's ``tready`` with the port's synchronized rx
+reset, so that ``sN_axis_tready`` falls as soon as ``rst_rxN_n`` is
+asserted and no beat is taken at an edge where the input register is
+already in reset (run record Release 1.4: tready in the rx reset). The
+gate is the spare ``spare_27_AO22x1`` of the partition, connected in
+metal on release 1.3's routed partition. Every cell, fill and tap stays
+as it was, and the top's own layout is release 1.3's. Against release
+1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - partition GDS, routed DEF, SPEF and netlist
+     - the spare's inputs taken off its tie-low net onto the registered
+       ready and the reset term, its output into ``tready``'s output
+       buffer, and those four nets routed again on M1 to M6
+   * - partition timing views
+     - written again, with new arcs from ``rst_rx_n`` and ``test_mode`` to
+       ``s_axis_tready``
+   * - top GDS
+     - merges the new partition GDS
+   * - top timing views
+     - written again, with the new partition views inside and an arc from
+       each ``rst_rxN_n`` to its ``sN_axis_tready``
+   * - hand-off constraints of mode func
+     - eight bounds added, from each ``rst_rxN_n`` to its
+       ``sN_axis_tready`` (section Resets); every other line as in
+       release 1.3
+   * - partition and top abstracts, top DEF, netlist and SPEF, hand-off
+       constraints of mode shift, partition constraints of mode shift
+     - byte-identical to release 1.3's
+
+``make eco-fix`` writes release 1.4's set to ``build/fix/flow-top/views/``
+and ``build/fix/flow/dedup_port/routed/`` under the same names as the
+release 1.0 files in the table below.
 
 Release 1.3
 -----------
@@ -98,7 +139,8 @@ instance's group, cell, place and orientation, and the pictures
 Every logic cell of the top has a spare of each kind within 30 um. In
 the partition every kind lies within 15 um of every logic cell except
 the flop, which lies up to 15.96 um from 16 cells of the south-east
-corner.
+corner. Release 1.4 uses one spare, ``spare_27_AO22x1``, so group 27
+has no free select cell. The lists still give every cell as placed.
 
 To use a spare, take the inputs that the fix needs off the group's tie
 net, route the new nets to them and from the spare's output, and leave
@@ -811,6 +853,16 @@ the first two, since they give the pin a transition in its place.
      - 1,940
      - 1,940
      - 1,940
+
+Each ``rst_rxN_n`` also drops its ``sN_axis_tready`` with no clock edge,
+and the mode func constraints bound that arc to 800 ps between the pins,
+with the 1.40 ns output budget outside (2,200 ps in the sign-off
+constraints, 2,197.8 to 2,199.2 ps in the hand-off SDCs after the
+driver's delay). The partition's timing view gives the arc of its
+test-mode bypass, because the timer does not follow the synchronizer's
+clear. ``make reset-arc`` times the functional arc flat through the
+clear, at SS with derates: 596.8 ps at most between the top's pins, of
+which 525.1 ps lie inside the partition, against its 600 ps.
 
 In mode shift one bound covers every reset, 9,991.6 ps at SS. No hold is
 checked on any reset. Time these bounds on the routed top's figures, since

@@ -160,7 +160,12 @@ Stream ports
 Each stream port is an AXI4-Stream receiver. A beat transfers on a rising
 ``clk_rxN`` edge with ``tvalid`` and ``tready`` both high. The source must
 hold a beat until it transfers and must honour ``tready``. ``tready`` is
-low while the port's rx domain is in reset or a flush is in progress.
+low while the port's rx domain is in reset or a flush is in progress. It
+falls as soon as ``rst_rxN_n`` is asserted, with no clock edge, at most
+0.8 ns later at the pins (slow corner), so a rising edge that comes
+later than that and the source's setup takes no beat. A source that is
+not reset with its port keeps the beat that it offered, and the beat
+transfers when ``tready`` rises after the flush (see After a reset).
 
 Every packet that ends with a transfer of ``tlast`` gets exactly one
 verdict, unless a reset of its port or of the core domain drops it (see
@@ -393,7 +398,7 @@ enter the bound. ``ID`` and the unlisted offsets answer OKAY throughout.
 After ``rst_rxN_n`` the port's synchronizer takes two edges, and the
 flush handshake of the reset takes five more: the request is held until
 the acknowledge is seen, dropped, and the fall of the acknowledge is
-seen through a two-flop synchronizer. ``tready`` is registered and rises
+seen through a two-flop synchronizer. ``tready``'s register rises
 at the eighth edge. The bound holds when the reset lasts at least its
 minimum of 4 ``clk_rxN`` cycles, the core domain is out of reset, and
 the port has no other flush in progress. A core reset during that time
@@ -435,7 +440,8 @@ Where requests meet
        its read; the order of verdicts is unchanged
    * - counter clear and counter event in one core cycle
      - the clear wins; the counter reads 0 afterwards
-   * - AHB-Lite write to ``CTRL`` or ``SLICE_PERIOD`` while lookups run
+   * - AHB-Lite write to ``CTRL`` bit 0 or ``SLICE_PERIOD`` while lookups
+       run (bits 1 and 2: see Registers)
      - takes effect at a slot boundary; lookups granted before it use
        the old value
    * - flush against a pop at the FIFO
@@ -447,6 +453,10 @@ Where requests meet
        afterwards
    * - an access in the first cycles after a reset is released
      - see After a reset
+   * - a first beat offered when its port's ``rst_rxN_n`` is asserted,
+       the source not reset
+     - not taken at any edge while the reset is low (see Stream ports),
+       then held and accepted as below; the packet gets its verdict
    * - a packet on a port in the first cycle after its ``rst_rxN_n`` is
        released
      - held until ``tready`` rises (see After a reset), then accepted;

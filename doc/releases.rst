@@ -5,6 +5,77 @@ A release of Dhaulagiri-DEDUP is a commit whose release run, the full
 sign-off with the release bars from a clean checkout, ended SIGNOFF PASS
 at both levels.
 
+Release 1.4
+-----------
+
+Release 1.4 mends a stream port that took a beat at the first
+``clk_rxN`` edge of its own reset and lost it. ``s_axis_tready`` was a
+register reset through the rx reset synchronizer, so it fell only at the
+edge after the assertion, where the input register was already in reset.
+The pin now takes the registered ready ANDed with the synchronizer's
+output, so it falls as soon as ``rst_rxN_n`` is asserted, and a source
+that is not reset keeps its beat until the flush ends. The bench checks
+``tready`` at every edge with the reset low, and ``test=rst_rx`` offers a
+beat on each port across the assertion; with release 1.3's RTL four runs
+fail at both levels. The run record Release 1.4: tready in the rx reset
+has the runs.
+
+The change is a metal-only ECO on release 1.3's routed partition.
+``make eco-fix`` connects the spare ``spare_27_AO22x1`` between the ready
+register and ``tready``'s output buffer, with the reset term on its
+second input, and routes the four nets whose pins changed with every
+other wire held. No cell was added, removed, resized or moved, no other
+net moved, and the router left no violation. The stage proves the layout
+equal to the synthesis of release 1.4's RTL. The top keeps release 1.3's
+layout, netlist and abstract, and only its GDS and timing views take the
+new partition.
+
+For an integrator, ``sN_axis_tready`` now has an arc from ``rst_rxN_n``.
+The mode func constraints of release 1.4 bound it to 800 ps between the
+top's pins (600 ps inside the partition), and the hand-off constraints
+of mode func gain the eight bounds. Sign-off's timer does not follow the
+synchronizer's clear, so it times the arc at the top through the
+partition view's test-mode bypass, and ``make reset-arc`` times the
+functional arc flat through the clear: 596.8 ps at most between the pins
+and 525.1 ps in the partition. Every other hand-off file and both
+abstracts are byte-identical to release 1.3's.
+
+Sign-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Full sign-off runs with ``--record`` on the layouts of ``f89b455``
+ended SIGNOFF PASS for ``dedup_port_fix`` on 28 checks and for
+``dedup_top_fix`` on 30, and wrote their rows of
+``runs/signoff.csv``. ``make fix-checks`` on the same layouts passed every
+own check but the partition's spare coverage. Setup, hold and IR drop
+are release 1.3's at both levels to 0.1 ps and 0.01%. The partition's
+wire grows by 15 um and its power by 0.05 uW, its synthesized netlist
+has the one AND gate more, and the top's new bounds add one exception
+line and 40 excepted endpoints (run record, section Sign-off).
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* Using ``spare_27_AO22x1`` leaves logic cells around group 27 with no
+  free ``AO22x1`` within 15 um, the farthest 18.55 um away
+  (``u_fifo/_12841_``), besides the 16 cells that release 1.3 left
+  without a flop within reach. The partition's coverage check fails on
+  both kinds. The count of such cells was not taken.
+* Sign-off does not time the functional arc from ``rst_rx_n`` to
+  ``s_axis_tready``, which runs through the synchronizer's clear. The own
+  check ``make reset-arc`` stands in for it, and the partition's bound on
+  the arc is a flow constraint only.
+* The partition's timing view gives that arc by the test-mode bypass,
+  so sign-off times it at the top 127.7 ps shorter than the functional
+  arc (469.1 ps against 596.8 ps at port 6, ``make reset-arc``).
+* A source that is not reset keeps its beat in the bench, as the
+  interface asks. A beat taken at an edge less than 0.8 ns and the
+  source's setup after the assertion is still lost, and no test covers
+  such an edge, since the bench has no delays.
+* The bench bounds the latency of a one-beat packet by 7 ``clk_rx`` and
+  12 ``clk_core`` cycles, looser than the interface's 3 and 15.
+* Release 1.3's open items hold (section Release 1.3).
+
 Release 1.3
 -----------
 

@@ -361,7 +361,10 @@ per cycle into its register, and a final stage folds in the two length
 bytes. Beats after the eighth are counted, not hashed. A one-beat packet
 every cycle is accepted while the FIFO has room.
 
-``s_axis_tready`` is registered. It is high only while the free FIFO
+``s_axis_tready`` leaves a register through an AND gate with the
+synchronized rx reset, so that it falls as soon as ``rst_rx_n`` is
+asserted. An edge at which the input register is already in reset then
+takes no beat. The register is high only while the free FIFO
 entries that the rx side sees exceed the signatures accepted but not yet
 written plus one, which reserves about 6 of the 16 entries for the rx
 pipeline and leaves 10 to cover the pointer's round trip. The source must
@@ -494,8 +497,8 @@ are split from the top's:
    * - ``s_axis_*`` inputs, ``s_axis_tready``
      - 1.45 ns
      - the top's 1.40 ns and up to 50 ps across the edge channel;
-       ``tready`` is registered, so its 1.40 ns at the top leaves about
-       1.5 ns of slack
+       ``tready`` leaves a register through one gate, so its 1.40 ns at
+       the top leaves about 1.5 ns of slack
    * - ``sig_valid``, ``sig_data``, ``flush_busy_core`` outputs
      - 500 ps
      - about 150 ps of buffered wire across the 170 um to the hub's
@@ -512,6 +515,10 @@ are split from the top's:
      - one core period
      - the rest of a receive period, 2,359 ps, is left for the strip and
        mask logic behind them
+   * - ``rst_rx_n`` to ``s_axis_tready``
+     - 1.45 ns after an arc of 600 ps
+     - the top holds the arc to 800 ps between its pins, and 200 ps of
+       that is left for the reset's and ``tready``'s wires at the top
 
 Inputs are driven by a BUFx4 cell. Outputs carry 10 fF at the top and
 5 fF at a partition's pins.
@@ -540,7 +547,8 @@ stopped, and the other ports are not affected.
        its queued signatures get no verdict. A signature already granted
        at the top still gets its verdict. The rest of the engine goes on.
        The source is expected to be reset with the port, so the first beat
-       after the flush starts a new packet.
+       after the flush starts a new packet. A source that is not reset and
+       holds a first beat through the reset has it taken after the flush.
    * - ``rst_core_n``
      - The lookup, the verdict output, every partition's core side, the
        configuration and the counters reset, and every FIFO is flushed.
@@ -711,7 +719,7 @@ and the tie nets ``spare_G_tie_high`` and ``spare_G_tie_low``.
 
 Every logic cell must have a spare of each kind within 15 um in a
 partition and within 30 um at the top, measured between cell centres as
-|dx| + |dy|. The spares of a level must take at least 1% of its logic's
+``|dx| + |dy|``. The spares of a level must take at least 1% of its logic's
 standard-cell area. A logic cell is a placed standard cell with a signal
 pin. Fill, taps and the blocks are not logic cells.
 

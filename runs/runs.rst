@@ -265,6 +265,26 @@ record on top.
      - -
      - 0
      - 4,771 um2 at sign-off
+   * - ``dedup_port``, ``tready`` gated by a spare AO22 in metal alone, on
+       release 1.3's partition
+     - ``d329f5f``
+     - GDS, full sign-off
+     - 111.6 ps (113.1 ps)
+     - 0 (0)
+     - 18.9 ps (18.9 ps)
+     - -
+     - 0
+     - 2,927 um2 at sign-off
+   * - ``dedup_top``, release 1.3's layout finished with release 1.4's
+       partition
+     - ``d329f5f``
+     - GDS, full sign-off
+     - 44.5 ps (45.7 ps)
+     - 0 (0)
+     - 14.2 ps (13.3 ps)
+     - -
+     - 0
+     - 4,771 um2 at sign-off
 
 The runs of the partition's first route are described in the run record
 *First route of the port partition*, the top's in *Top placement at 840
@@ -273,7 +293,8 @@ partition of ``52d4be7`` is described in *Hold repair at the partition's
 stream inputs*, the top of ``7905804`` in *Top clock trim and verdict
 path*, the bench runs of ``910433d`` in *Bench runs for the review and the
 survivors*, the trunk runs of ``d8dac14`` in *Release 1.2: the clock
-trunk's rule*, and the spare runs of ``097382e`` in *Release 1.3: spare
-cells*. The top's runs
+trunk's rule*, the spare runs of ``097382e`` in *Release 1.3: spare
+cells*, and the runs of ``d329f5f`` in *Release 1.4: tready in the rx
+reset*. The top's runs
 from ``a04db76*`` were built in a second build folder
 (``TOP_BUILD=build/flow-top2``).
