@@ -4,10 +4,12 @@ Integration notes
 ``dedup_top`` is one duplicate-removal engine for a group of eight ports.
 The chip places four copies of it, each with its own clocks, resets,
 verdict port and AHB-Lite slave. Both levels are routed to GDS and
-signed off. Release 1.4 drops each port's ``tready`` as soon as its rx
-reset is asserted, through one spare cell of release 1.3 connected in
-metal alone, and adds a bound on the new arc from ``rst_rxN_n`` to
-``sN_axis_tready``. Release 1.3 (commit ``4195176``) added spare cells
+signed off. Release 1.4 is commit ``b4a87bb``, whose sign-off with the
+release bars ended SIGNOFF PASS for the partition (``dedup_port_fix``,
+29 checks) and for the top (``dedup_top_fix``, 31 checks). It drops
+each port's ``tready`` as soon as its rx reset is asserted, through one
+spare cell of release 1.3 connected in metal alone, and adds a bound on
+the new arc from ``rst_rxN_n`` to ``sN_axis_tready``. Release 1.3 (commit ``4195176``) added spare cells
 to both levels, release 1.2 (commit ``d7be253``) routed the ``clk_core``
 trunk again with its rule, and release 1.1 (commit ``45f61c9``) changed
 the field mask inside the partition. These notes give you what you need

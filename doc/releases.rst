@@ -8,7 +8,7 @@ at both levels.
 Release 1.4
 -----------
 
-Release 1.4 mends a stream port that took a beat at the first
+Release 1.4 is commit ``b4a87bb``. It mends a stream port that took a beat at the first
 ``clk_rxN`` edge of its own reset and lost it. ``s_axis_tready`` was a
 register reset through the rx reset synchronizer, so it fell only at the
 edge after the assertion, where the input register was already in reset.
@@ -42,6 +42,20 @@ abstracts are byte-identical to release 1.3's.
 
 Sign-off of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean checkout of
+``b4a87bb`` with ``THREADS=10``. It rebuilt release 1.0's layouts and the
+three earlier ECOs, made the metal-only change, ran the sign-off command
+with its release bars on ``dedup_port_fix`` and ``dedup_top_fix``, and
+ran the own checks of ``make fix-checks``. It took 69 minutes:
+``dedup_port_fix`` ended SIGNOFF PASS on 29 checks and ``dedup_top_fix``
+on 31, each with its figures compared with its rows in
+``runs/signoff.csv``, and every own check passed but the partition's
+spare coverage, so that the make target ended with an error. Every
+routed DEF of the chain is byte-identical to those of the recorded runs
+(release 1.4's partition 47fef36acb6e, its top that of release 1.3,
+b0fa0da8c4b4, first 12 digits of SHA-256), and so are those of releases
+1.0 to 1.3, although the shared constraint files changed in comments.
 
 Full sign-off runs with ``--record`` on the layouts of ``f89b455``
 ended SIGNOFF PASS for ``dedup_port_fix`` on 28 checks and for

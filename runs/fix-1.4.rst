@@ -202,5 +202,6 @@ Open
 * No test shows a beat lost at an edge that comes within the arc's
   delay of the assertion, since the bench has no delays.
 * The layouts were built in a folder that had held the earlier releases'
-  builds. The release run from a clean checkout is recorded in the
-  release notes.
+  builds. The release run from a clean checkout of ``b4a87bb`` rebuilt
+  every routed DEF byte for byte (release notes, section Sign-off of
+  release 1.4).
