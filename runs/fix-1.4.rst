@@ -12,8 +12,8 @@ register is already in reset. The packet got no verdict and
 Release 1.4 drives the pin with the registered ready ANDed with the
 synchronizer's output (``rtl/dedup_port.sv``, in ``eco/release-1.4.patch``).
 The registered ready still serves the logic inside the partition, so no
-register's next state changed. The layouts are those of this record's
-commit, built from release 1.3's with ``make eco-fix``.
+register's next state changed. The layouts are those of ``f89b455``,
+built from release 1.3's with ``make eco-fix``.
 
 The bench
 ---------
@@ -39,9 +39,9 @@ the new bench)::
          fail run/test=test_mode: BENCH FAIL: s0_axis_tready is 1 during its rx reset
 
 The top failed the same four runs (20 of 24 items). The last three come
-from the tighter check alone, since their rx resets come between edges
-with the port busy. With release 1.4's RTL every run passes at both
-levels.
+from the tighter check alone: their rx resets also fall between edges,
+and release 1.3's ``tready`` is still high at the first. With release
+1.4's RTL every run passes at both levels.
 
 The metal-only change
 ---------------------
