@@ -1,6 +1,7 @@
 # Spare-cell ECO on a routed level
 
 source $::env(SPARE_TOOLS_TCL)
+source [file join [file dirname [info script]] eco_common.tcl]
 read_db $::env(SPARE_BASE_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -9,38 +10,6 @@ file mkdir $::env(SPARE_REPORT_DIR)
 puts "spares: read $::env(SPARE_BASE_ODB), [llength [$block getInsts]] cells"
 
 # Note each cell, each net's wires, the pins and the outline
-proc wire_state {block} {
-  set state [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      dict set state [$net getName] [list [$wire getLength] [$wire count] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $state
-}
-
-proc pin_shapes {block} {
-  set shapes {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc outline {block} {
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  return [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-}
-
 proc is_fill {inst} {
   return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
 }
@@ -56,25 +25,6 @@ foreach inst [$block getInsts] {
   }
 }
 set start_wires [wire_state $block]
-proc layer_shapes {net} {
-  set layers [dict create]
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set name [expr {$via eq "NULL" ? "block via" : [$via getName]}]
-      foreach box [$via getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        dict lappend layers $layer [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    } else {
-      dict lappend layers [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return [dict map {layer boxes} $layers { lsort $boxes }]
-}
 set start_shapes [dict create]
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { dict set start_shapes [$net getName] [layer_shapes $net] }
@@ -574,14 +524,7 @@ global_route -end_incremental
 set_routing_layers -signal $::env(SPARE_LEVEL_LAYERS)
 
 # Hold the wires of every other net as fixed special wires while the tie nets are routed
-# The router moves the wires of untouched neighbours to make way, so each held wire is detached from its net,
-# and its shapes stand in as a special wire until it goes back.
-proc release_wire {net wire} {
-  foreach special [$net getSWires] { odb::dbSWire_destroy $special }
-  $net clearSpecial
-  $wire attach $net
-}
-
+# The nets with M1 or M2 metal over a spare are left free as well.
 set displaced [dict create]
 foreach entry $groups {
   foreach member [lindex $entry 2] {
@@ -595,75 +538,15 @@ foreach name [lsort [dict keys $displaced]] { puts $channel $name }
 close $channel
 puts "spares: [dict size $displaced] nets have M1 or M2 metal over a spare, and are left free for the router"
 
-set held [dict create]
+set free $displaced
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || [string match $prefix* [$net getName]] || $wire eq "NULL"} continue
-  if {[dict exists $displaced [$net getName]]} continue
-  set special [odb::dbSWire_create $net ROUTED]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set origin [$via getBBox]
-      odb::dbSBox_create $special $via [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
-    } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-    }
-  }
-  set box [$wire getBBox]
-  dict set held [$net getName] [list $net $wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  $wire detach
-  $net setSpecial
+  if {[string match $prefix* [$net getName]]} { dict set free [$net getName] 1 }
 }
+set held [hold_wires $block $free]
 puts "spares: held the wires of [dict size $held] nets"
 
-# Read the violations of a router report, with their boxes in database units
-proc violations {report dbu} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set number {([-0-9.]+)}
-  set boxes {}
-  foreach {match x1 y1 x2 y2} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
-    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
-  }
-  return $boxes
-}
-
-# Route the tie nets, giving held neighbours near each violation back to the router
-# The reach grows each round, and clock nets are given back only in the last two.
-set drc_report $::env(SPARE_REPORT_DIR)/route_drc.rpt
-set released {}
-foreach {reach clocks} {0.5 0 1 0 2 0 2 1 5 1} {
-  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
-  set boxes [violations $drc_report $dbu]
-  puts "spares: route left [llength $boxes] violations"
-  if {[llength $boxes] == 0} break
-  set margin [expr {round($reach * $dbu)}]
-  dict for {name entry} $held {
-    lassign $entry net wire x1 y1 x2 y2
-    if {!$clocks && [$net getSigType] eq "CLOCK"} continue
-    foreach box $boxes {
-      lassign $box left bottom right top
-      if {$x1 <= $right + $margin && $left - $margin <= $x2 && $y1 <= $top + $margin && $bottom - $margin <= $y2} {
-        release_wire $net $wire
-        dict unset held $name
-        lappend released $name
-        break
-      }
-    }
-  }
-  puts "spares: gave the held neighbours within $reach um back to the router, [llength $released] in all"
-}
-dict for {name entry} $held { release_wire {*}[lrange $entry 0 1] }
-
-# Check the whole layout with every wire back on its net, and route again only where that finds a fault
-drt::check_drc -output_file $drc_report
-if {[llength [violations $drc_report $dbu]] > 0} {
-  puts "spares: [llength [violations $drc_report $dbu]] violations with the wires back on their nets, routing again"
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-}
+# Route the tie nets with every other wire held
+route_held $held $::env(SPARE_REPORT_DIR)/route_drc.rpt $dbu spares
 set antennas [check_antennas -report_file $::env(SPARE_REPORT_DIR)/antennas.log]
 if {![design_is_routed]} { error "spares: nets are left unrouted" }
 

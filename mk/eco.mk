@@ -109,7 +109,7 @@ ifndef ECO_LEVELS
 $(ECO)/stamps/eco-port: $(PORT_FINAL_ODB) eco-synth FORCE
 	@$(call stamp,$(PORT_FINAL_ODB) $(ECO_PORT)/synth/dedup_port.v $(PORT_SDC) flow/dedup_port/config.mk \
 	  $(PORT_NETLIST) scripts/eco_patch.py tools/eco.mk tools/changed_job.yaml tools/changed_registers.py \
-	  tools/netlist_equiv_job.yaml $(addprefix $(PORT_SCRIPTS)/,eco.tcl eco_netlist.tcl export_netlist.tcl rc.tcl))
+	  tools/netlist_equiv_job.yaml flow/eco_common.tcl $(addprefix $(PORT_SCRIPTS)/,eco.tcl eco_netlist.tcl export_netlist.tcl rc.tcl))
 
 $(ECO_PORT_RESULTS)/5_route.odb: $(ECO)/stamps/eco-port
 	@echo "eco-port: release 1.1 patch on the routed release 1.0 partition"

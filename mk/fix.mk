@@ -88,7 +88,7 @@ $(FIX)/stamps/port: $(SPARE_PORT_RESULTS)/5_route.odb fix-synth FORCE
 	@$(call stamp,$(SPARE_PORT_RESULTS)/5_route.odb $(SPARE_PORT_RESULTS)/5_route.sdc constraints/dedup_port_fix.sdc \
 	  $(FIX_PORT)/synth/dedup_port.v \
 	  $(ECO_PATCHED_SYNTH) $(SPARE)/settings.txt tools/eco.mk tools/netlist_equiv_job.yaml \
-	  $(addprefix $(PORT_SCRIPTS)/,eco_metal.tcl fix_edits.tcl eco_netlist.tcl export_netlist.tcl rc.tcl))
+	  flow/eco_common.tcl $(addprefix $(PORT_SCRIPTS)/,eco_metal.tcl fix_edits.tcl eco_netlist.tcl export_netlist.tcl rc.tcl))
 
 $(FIX_PORT_RESULTS)/5_route.odb: $(FIX)/stamps/port
 	@echo "eco-fix-port: tready gated in metal on release 1.3's routed partition"

@@ -63,7 +63,7 @@ $(SPARE)/settings.txt: FORCE
 # Add the groups to release 1.1's routed partition
 $(SPARE)/stamps/port: $(ECO_PORT_RESULTS)/5_route.odb $(SPARE)/settings.txt FORCE
 	@$(call stamp,$(ECO_PORT_RESULTS)/5_route.odb $(ECO_PORT_RESULTS)/5_route.sdc $(SPARE)/settings.txt \
-	  flow/eco_spares.tcl tools/spare_eco.tcl flow/dedup_port/config.mk)
+	  flow/eco_spares.tcl flow/eco_common.tcl tools/spare_eco.tcl flow/dedup_port/config.mk)
 
 $(SPARE_PORT_RESULTS)/5_route.odb: $(SPARE)/stamps/port
 	@echo "eco-spare-port: spare groups on release 1.1's routed partition"
@@ -73,7 +73,7 @@ $(SPARE_PORT_RESULTS)/5_route.odb: $(SPARE)/stamps/port
 # Add the groups to release 1.2's routed top
 $(SPARE)/stamps/top: $(TRUNK_TOP_RESULTS)/5_route.odb $(SPARE)/settings.txt FORCE
 	@$(call stamp,$(TRUNK_TOP_RESULTS)/5_route.odb $(TRUNK_TOP_RESULTS)/5_route.sdc $(SPARE)/settings.txt \
-	  flow/eco_spares.tcl tools/spare_eco.tcl flow/dedup_top/config.mk)
+	  flow/eco_spares.tcl flow/eco_common.tcl tools/spare_eco.tcl flow/dedup_top/config.mk)
 
 $(SPARE_TOP_RESULTS)/5_route.odb: $(SPARE)/stamps/top
 	@echo "eco-spare-top: spare groups on release 1.2's routed top"

@@ -35,7 +35,7 @@ $(TRUNK)/rule.txt: FORCE
 
 $(TRUNK)/stamps/eco: $(ECO_TOP_RESULTS)/5_route.odb $(TRUNK)/rule.txt FORCE
 	@$(call stamp,$(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_RESULTS)/5_route.sdc $(TRUNK)/rule.txt \
-	  flow/dedup_top/eco_trunk.tcl tools/trunk_eco.tcl)
+	  flow/dedup_top/eco_trunk.tcl flow/eco_common.tcl tools/trunk_eco.tcl)
 
 $(TRUNK_TOP_RESULTS)/5_route.odb: $(TRUNK)/stamps/eco
 	@echo "eco-trunk: trunk routed again with clk_trunk at $(TRUNK_WIDTH) um on M6, on release 1.1's routed top"

@@ -23,28 +23,22 @@ test-scripts:
 	signoff validate signoff/dedup_top_fix.toml
 	LAYOUT_TOOL=$(LAYOUT_TOOL) FLOW_HOME=$(FLOW_HOME) python3 -m pytest -q model tests
 
-# Run the bench and its mutants at each level
-bench-top:
-	@echo "bench-top: $(CHECKS) of dedup_top"
-	signoff run signoff/dedup_top.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_top -j $(THREADS)
+# Run the bench and its mutants at each level of each release
+# bench-top runs dedup_top, bench-port-eco runs dedup_port_eco, and so on. The patched releases need their
+# copy of the sources.
+BENCH_TARGETS := bench-top bench-port bench-top-eco bench-port-eco bench-top-fix bench-port-fix
+bench-top-eco bench-port-eco: eco-src
+bench-top-fix bench-port-fix: fix-src
 
-bench-port:
-	@echo "bench-port: $(CHECKS) of dedup_port"
-	signoff run signoff/dedup_port.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_port -j $(THREADS)
+$(BENCH_TARGETS): bench-%:
+	@echo "$@: $(CHECKS) of dedup_$(subst -,_,$*)"
+	signoff run signoff/dedup_$(subst -,_,$*).toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_$(subst -,_,$*) -j $(THREADS)
 
-# Check the patched model and case files, and run the bench of release 1.1 at each level
+# Check release 1.1's patched model and case files
 test-scripts-eco: eco-src
 	@echo "test-scripts-eco: patched model and case files"
 	cd $(ECO_SRC) && python3 tests/cases/gen_cases.py --check
 	python3 -m pytest -q $(ECO_SRC)/model
-
-bench-top-eco: eco-src
-	@echo "bench-top-eco: $(CHECKS) of dedup_top_eco"
-	signoff run signoff/dedup_top_eco.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_top_eco -j $(THREADS)
-
-bench-port-eco: eco-src
-	@echo "bench-port-eco: $(CHECKS) of dedup_port_eco"
-	signoff run signoff/dedup_port_eco.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_port_eco -j $(THREADS)
 
 # Check that no control output is unknown after reset, in four states
 XCHECK ?= build/xcheck
@@ -62,19 +56,11 @@ xcheck:
 xcheck-eco: eco-src
 	@$(MAKE) --no-print-directory xcheck XCHECK=$(ECO)/xcheck XCHECK_LIST=$(ECO_SRC)/rtl/dedup_top.f
 
-# Check the patched model and case files, and run the bench of release 1.4 at each level
+# Check release 1.4's patched model and case files
 test-scripts-fix: fix-src
 	@echo "test-scripts-fix: patched model and case files"
 	cd $(FIX_SRC) && python3 tests/cases/gen_cases.py --check
 	python3 -m pytest -q $(FIX_SRC)/model
-
-bench-top-fix: fix-src
-	@echo "bench-top-fix: $(CHECKS) of dedup_top_fix"
-	signoff run signoff/dedup_top_fix.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_top_fix -j $(THREADS)
-
-bench-port-fix: fix-src
-	@echo "bench-port-fix: $(CHECKS) of dedup_port_fix"
-	signoff run signoff/dedup_port_fix.toml --only $(CHECKS) --out $(SIGNOFF_OUT)/dedup_port_fix -j $(THREADS)
 
 xcheck-fix: fix-src
 	@$(MAKE) --no-print-directory xcheck XCHECK=$(FIX)/xcheck XCHECK_LIST=$(FIX_SRC)/rtl/dedup_top.f

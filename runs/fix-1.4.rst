@@ -57,7 +57,11 @@ output drives the output buffer ``output335``. ``B1`` and ``B2`` stay
 tied low. The stage routes the four nets whose pins changed with every
 other net's wires held, and fails if any cell changed master, place or
 status, if the pins or outline changed, or if the router, the antenna
-check or the electrical limits leave a fault.
+check or the electrical limits leave a fault. The holding and routing,
+and the notes of cells, wires, pins and outline, are the procedures of
+``flow/eco_common.tcl``, which the ECO stages of releases 1.1 to 1.3 use
+too. After they moved there, every stage of the chain was run again and
+every routed DEF came out byte-identical.
 
 .. list-table::
    :header-rows: 1

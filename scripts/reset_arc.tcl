@@ -42,8 +42,6 @@ if {$level eq "view"} {
   # The partitions come from their timing view, as sign-off takes them
   link_design dedup_top
   read_spef $::env(ARC_SPEF)
-  set pairs {}
-  for {set port 0} {$port < 8} {incr port} { lappend pairs rst_rx${port}_n s${port}_axis_tready }
 } elseif {$level eq "top"} {
   read_verilog $::env(ARC_PORT_NETLIST)
   link_design -hier dedup_top
@@ -54,12 +52,14 @@ if {$level eq "view"} {
     }
     read_spef -path u_port$port $::env(ARC_PORT_SPEF)
   }
-  set pairs {}
-  for {set port 0} {$port < 8} {incr port} { lappend pairs rst_rx${port}_n s${port}_axis_tready }
 } else {
   link_design dedup_port
   read_spef $::env(ARC_SPEF)
-  set pairs {rst_rx_n s_axis_tready}
+}
+set pairs {rst_rx_n s_axis_tready}
+if {$level ne "port"} {
+  set pairs {}
+  for {set port 0} {$port < 8} {incr port} { lappend pairs rst_rx${port}_n s${port}_axis_tready }
 }
 puts "reset_arc: $level, [llength [get_cells -hier *]] cells"
 

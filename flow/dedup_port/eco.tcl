@@ -8,43 +8,12 @@ read_db $::env(ECO_BASE_ODB)
 read_sdc $::env(ECO_BASE_SDC)
 if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] .. eco_common.tcl]
 set block [ord::get_db_block]
 file mkdir $::env(ECO_REPORT_DIR)
 puts "eco: read $::env(ECO_BASE_ODB), [llength [$block getInsts]] cells"
 
 # Note each cell's master and place, each net's wires, the outline and the pins
-proc wire_state {block} {
-  set state [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      dict set state [$net getName] [list [$wire getLength] [$wire count] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $state
-}
-
-proc pin_shapes {block} {
-  set shapes {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc outline {block} {
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  return [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-}
-
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
@@ -225,91 +194,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_new_paths "after repair:" $changed_pins
 
-# Read the violations of a router report, with their boxes in database units
-proc violations {report dbu} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set number {([-0-9.]+)}
-  set boxes {}
-  foreach {match x1 y1 x2 y2} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
-    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
-  }
-  return $boxes
-}
-
-proc release_wire {net wire args} {
-  foreach special [$net getSWires] { odb::dbSWire_destroy $special }
-  $net clearSpecial
-  $wire attach $net
-}
-
 # Hold the wires of every other net as fixed special wires while the changed nets are routed
-# The router moves the wires of untouched neighbours, clock trunks too, to make way, and dont_touch does not
-# stop it. Each held wire is detached from its net, and its shapes stand in as a special wire until it goes back.
 set touched [dict create]
 foreach name $eco_touched_nets { dict set touched $name 1 }
-set held [dict create]
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || $wire eq "NULL"} continue
-  set special [odb::dbSWire_create $net ROUTED]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set origin [$via getBBox]
-      set x [expr {[$shape xMin] - [$origin xMin]}]
-      set y [expr {[$shape yMin] - [$origin yMin]}]
-      odb::dbSBox_create $special $via $x $y NONE
-    } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-    }
-  }
-  set box [$wire getBBox]
-  dict set held [$net getName] [list $net $wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  $wire detach
-  $net setSpecial
-}
+set held [hold_wires $block $touched]
 puts "eco: held the wires of [dict size $held] untouched nets"
 
-# Route the changed nets, giving held neighbours near each violation back to the router
-# The reach grows each round, and clock nets are given back only in the last two.
+# Route the changed nets
 set drc_report $::env(ECO_REPORT_DIR)/eco_route_drc.rpt
 set dbu [$block getDbUnitsPerMicron]
-set released 0
-foreach {reach clocks} {0.5 0 1 0 2 0 2 1 5 1} {
-  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
-  set boxes [violations $drc_report $dbu]
-  puts "eco: route left [llength $boxes] violations"
-  if {[llength $boxes] == 0} break
-  set margin [expr {round($reach * $dbu)}]
-  dict for {name entry} $held {
-    lassign $entry net wire x1 y1 x2 y2
-    if {!$clocks && [$net getSigType] eq "CLOCK"} continue
-    foreach box $boxes {
-      lassign $box left bottom right top
-      if {$x1 <= $right + $margin && $left - $margin <= $x2 && $y1 <= $top + $margin && $bottom - $margin <= $y2} {
-        release_wire {*}$entry
-        dict unset held $name
-        incr released
-        break
-      }
-    }
-  }
-  puts "eco: gave the held neighbours within $reach um back to the router, $released in all"
-}
-dict for {name entry} $held { release_wire {*}$entry }
-
-# Check the whole layout with every wire back on its net, and route again only where that finds a fault
-# Special wires are checked by rules of their own, so a clean route against held wires is checked once more.
-drt::check_drc -output_file $drc_report
-if {[llength [violations $drc_report $dbu]] > 0} {
-  puts "eco: [llength [violations $drc_report $dbu]] violations with the wires back on their nets, routing again"
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-}
+route_held $held $drc_report $dbu eco
 
 # Repair antennas that the new wires break, and route again
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {

@@ -9,64 +9,19 @@ read_sdc $::env(ECO_BASE_SDC)
 if {[info exists ::env(ECO_EXTRA_SDC)]} { read_sdc $::env(ECO_EXTRA_SDC) }
 if {![info exists ::env(PLATFORM_DIR)]} { set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7 }
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] .. eco_common.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $::env(ECO_REPORT_DIR)
 puts "eco: read $::env(ECO_BASE_ODB), [llength [$block getInsts]] cells"
 
 # Note each cell with its master and place, each net's shapes by layer, the pins and the outline
-proc cell_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-  }
-  return $state
-}
-
-proc layer_shapes {net} {
-  set layers [dict create]
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set name [expr {$via eq "NULL" ? "block via" : [$via getName]}]
-      foreach box [$via getBoxes] {
-        dict lappend layers [[$box getTechLayer] getName] [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    } else {
-      dict lappend layers [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return [dict map {layer boxes} $layers { lsort $boxes }]
-}
-
 proc net_shapes {block} {
   set state [dict create]
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { dict set state [$net getName] [layer_shapes $net] }
   }
   return $state
-}
-
-proc pin_shapes {block} {
-  set shapes {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc outline {block} {
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  return [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 }
 
 set start_cells [cell_state $block]
@@ -91,85 +46,12 @@ foreach name $eco_touched_nets {
 }
 global_route -end_incremental
 
-# Hold the wires of every other net as fixed special wires while the touched nets are routed
-# The router moves the wires of untouched neighbours, clock trunks too, to make way, and dont_touch does not
-# stop it. Each held wire is detached from its net, and its shapes stand in as a special wire until it goes back.
-proc release_wire {net wire} {
-  foreach special [$net getSWires] { odb::dbSWire_destroy $special }
-  $net clearSpecial
-  $wire attach $net
-}
-
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-set held [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || [$net getName] in $eco_touched_nets || $wire eq "NULL"} continue
-  set special [odb::dbSWire_create $net ROUTED]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set origin [$via getBBox]
-      odb::dbSBox_create $special $via [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
-    } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-    }
-  }
-  set box [$wire getBBox]
-  dict set held [$net getName] [list $net $wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  $wire detach
-  $net setSpecial
-}
+# Route the touched nets with every other wire held
+set free [dict create]
+foreach name $eco_touched_nets { dict set free $name 1 }
+set held [hold_wires $block $free]
 puts "eco: held the wires of [dict size $held] nets"
-
-# Read the violations of a router report, with their boxes in database units
-proc violations {report dbu} {
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set number {([-0-9.]+)}
-  set boxes {}
-  foreach {match x1 y1 x2 y2} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
-    lappend boxes [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
-  }
-  return $boxes
-}
-
-# Route the touched nets, giving held neighbours near each violation back to the router
-# The reach grows each round, and clock nets are given back only in the last two.
-set drc_report $::env(ECO_REPORT_DIR)/route_drc.rpt
-set released {}
-foreach {reach clocks} {0.5 0 1 0 2 0 2 1 5 1} {
-  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
-  set boxes [violations $drc_report $dbu]
-  puts "eco: route left [llength $boxes] violations"
-  if {[llength $boxes] == 0} break
-  set margin [expr {round($reach * $dbu)}]
-  dict for {name entry} $held {
-    lassign $entry net wire x1 y1 x2 y2
-    if {!$clocks && [$net getSigType] eq "CLOCK"} continue
-    foreach box $boxes {
-      lassign $box left bottom right top
-      if {$x1 <= $right + $margin && $left - $margin <= $x2 && $y1 <= $top + $margin && $bottom - $margin <= $y2} {
-        release_wire $net $wire
-        dict unset held $name
-        lappend released $name
-        break
-      }
-    }
-  }
-  puts "eco: gave the held neighbours within $reach um back to the router, [llength $released] in all"
-}
-dict for {name entry} $held { release_wire {*}[lrange $entry 0 1] }
-
-# Check the whole layout with every wire back on its net, and route again only where that finds a fault
-drt::check_drc -output_file $drc_report
-if {[llength [violations $drc_report $dbu]] > 0} {
-  puts "eco: [llength [violations $drc_report $dbu]] violations with the wires back on their nets, routing again"
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-}
+route_held $held $::env(ECO_REPORT_DIR)/route_drc.rpt $dbu eco
 drt::check_drc -output_file $::env(ECO_REPORT_DIR)/drc.rpt
 set violations [llength [violations $::env(ECO_REPORT_DIR)/drc.rpt $dbu]]
 set antennas [check_antennas -report_file $::env(ECO_REPORT_DIR)/antennas.log]

@@ -1,6 +1,7 @@
 # Trunk rule ECO on the routed top
 
 source $::env(TRUNK_ECO_TCL)
+source [file join [file dirname [info script]] .. eco_common.tcl]
 read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -10,44 +11,7 @@ file mkdir $::env(ECO_REPORT_DIR)
 puts "eco: read $::env(ECO_BASE_ODB), [llength [$block getInsts]] cells"
 
 # Note each cell, each net's wires, the pins and the outline
-proc wire_state {block} {
-  set state [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      dict set state [$net getName] [list [$wire getLength] [$wire count] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $state
-}
-
-proc pin_shapes {block} {
-  set shapes {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc cell_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-  }
-  return $state
-}
-
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set start_outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set start_outline [outline $block]
 set start_cells [cell_state $block]
 set start_wires [wire_state $block]
 set start_pins [pin_shapes $block]
@@ -326,8 +290,7 @@ close $channel
 set pins_kept [expr {[pin_shapes $block] eq $start_pins}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set outline_kept [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] \
-  [$core yMax]] eq $start_outline}]
+set outline_kept [expr {[outline $block] eq $start_outline}]
 
 # Write the database and its constraints
 write_db $::env(ECO_ODB)
